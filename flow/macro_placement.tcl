@@ -46,12 +46,17 @@ proc macro_height {inst} {
 # The column is flush with the core's right edge. T3 stands on the notch,
 # pins up, and T2 faces it across a channel that opens to the left. T1 sits
 # back to back on T2, and T0 faces it across the second channel.
+# The Metal4 supply pins and the NWell of both macros run out to the edges
+# that meet there, so T1 stands clear of T2 by the NWell space between
+# different nets, 1.8 um (SG13G2 design rules, 5.1 NWell, NW.b1), which
+# also clears the Metal4 space of 0.21 um (5.17 Metal4, M4.b).
 set wide [macro_width $macro(trace0)]
 set tall [macro_height $macro(trace0)]
+set seam 1.8
 set trace_x [snap_down [expr {$core_x1 - $wide}] $site_width]
 set trace3_y $notch_y1
 set trace2_y [snap_up [expr {$trace3_y + $tall + $channel}] $track_y]
-set trace1_y [snap_up [expr {$trace2_y + $tall}] $track_y]
+set trace1_y [snap_up [expr {$trace2_y + $tall + $seam}] $track_y]
 set trace0_y [snap_up [expr {$trace1_y + $tall + $channel}] $track_y]
 place_at $macro(trace3) $trace_x $trace3_y MX
 place_at $macro(trace2) $trace_x $trace2_y R0

@@ -541,7 +541,7 @@ if {[macro_box trace3] ne "" && [macro_box model0] ne ""} {
     result [expr {$gap >= $channel_low && $gap <= $channel_high}] macros:channel_$upper [format "channel of %.2f um between %s and %s" [um $gap] $upper $lower]
   }
   set gap [expr {[[macro_box trace1] yMin] - [[macro_box trace2] yMax]}]
-  result [expr {$gap >= 0 && $gap <= $row_height}] macros:back_to_back [format "T1 and T2 %.2f um apart" [um $gap]]
+  result [expr {$gap >= round(1.8 * $dbu) && $gap <= $row_height}] macros:back_to_back [format "T1 and T2 %.2f um apart" [um $gap]]
   set lift [um [expr {[[macro_box model0] yMin] - $core_y0}]]
   result [expr {$lift >= 60.0 && $lift <= 80.0}] macros:model_lift [format "M0 %.2f um off the core's bottom edge" $lift]
 }
