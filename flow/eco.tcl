@@ -21,6 +21,8 @@
 #   BALLINA_CHANGED  list of changed nets: written by an editing round,
 #                    read by a routing round
 #   BALLINA_CHANGED_OUT  where a routing round writes every net it routed
+#   BALLINA_EARLIER  the earlier editing rounds' list, which an editing round
+#                    adds to its own
 #   BALLINA_ROUTE    1 for a routing round
 #   BALLINA_SETUP_MARGIN  setup margin of the slow corner's repair, in ns
 #   BALLINA_REPORT_ONLY  set to report the corner's timing and stop
@@ -82,6 +84,41 @@ if {[info exists ::env(BALLINA_EXTRACT)]} {
   write_spef $::env(BALLINA_SPEF)
   puts "eco: wrote $::env(BALLINA_SPEF) at the $corner corner's scale"
   exit 0
+}
+# Start the incremental global route
+# The routing round starts it before any edit, so that every net changed
+# from here on is routed again, and before the wires are estimated, since
+# the estimates refuse the odb edits below in a later repair (EST-0104).
+set block [ord::get_db_block]
+set route [expr {[info exists ::env(BALLINA_ROUTE)] && $::env(BALLINA_ROUTE)}]
+if {$route} {
+  source $::env(FASTROUTE_TCL)
+  # Nets that an earlier session changed are taken off their pins while the
+  # incremental route starts and joined again at once, so that it routes
+  # them as new nets. Marked by taking one pin off and on after the start,
+  # 64 of r05's 282 such nets got no guides, since their pins had not moved,
+  # and the bounding-box guides then given to them ran over the SRAMs: the
+  # detailed route's first pass had 1,961 Metal4 shorts with the grid and
+  # the macros.
+  set detached {}
+  foreach name [split [string trim [read [open $::env(BALLINA_CHANGED)]]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    lappend detached $net $iterms
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+  }
+  global_route -start_incremental
+  foreach {net iterms} $detached {
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  puts "eco: [expr {[llength $detached] / 2}] nets of earlier rounds joined again after the start of the incremental route"
 }
 estimate_parasitics -placement
 read_spef $::env(BALLINA_SPEF)
@@ -175,13 +212,6 @@ foreach net [$block getNets] {
 }
 
 # Repair on the extracted parasitics
-# The routing round starts the incremental global route before any edit, so
-# that every net changed from here on is routed again.
-set route [expr {[info exists ::env(BALLINA_ROUTE)] && $::env(BALLINA_ROUTE)}]
-if {$route} {
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-}
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -235,6 +265,14 @@ if {$route && [llength $changed] == 0} {
   exit 0
 }
 if {!$route} {
+  # An editing round after another adds the earlier rounds' list to its own
+  if {[info exists ::env(BALLINA_EARLIER)]} {
+    foreach name [split [string trim [read [open $::env(BALLINA_EARLIER)]]] "\n"] {
+      if {$name ne "" && [lsearch -exact $changed $name] < 0} {
+        lappend changed $name
+      }
+    }
+  }
   set out [open $::env(BALLINA_CHANGED) w]
   puts $out [join $changed "\n"]
   close $out
@@ -244,21 +282,13 @@ if {!$route} {
 }
 
 # Reroute the changed nets
-# Nets that an earlier round changed and this one did not are marked for
-# the incremental route by taking one pin off and joining it again. Nets
-# that an earlier routing round routed are routed again too: a detailed
-# route that met an earlier ECO's new wires stopped on DRT-1010
-# (non-orthogonal wires) in r04.
+# Nets that an earlier round changed and this one did not are routed too;
+# the start of the incremental route above has marked them.
 set earlier [split [string trim [read [open $::env(BALLINA_CHANGED)]]] "\n"]
 foreach name $earlier {
   set net [$block findNet $name]
   if {$net eq "NULL" || [lsearch -exact $changed $name] >= 0} {
     continue
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
   }
   lappend changed $name
 }
@@ -284,6 +314,7 @@ global_route -end_incremental -allow_congestion
 # r04's first ECO. Each gets guides on Metal2 and Metal3 over its pins.
 set tech [[ord::get_db] getTech]
 set guided 0
+set unguided {}
 foreach name $changed {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2
@@ -297,6 +328,13 @@ foreach name $changed {
     lappend xs [$box xMin] [$box xMax]
     lappend ys [$box yMin] [$box yMax]
   }
+  # Only side-by-side cells get such a guide: a larger box may cross a macro
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$span > 20.0 * [$block getDbUnitsPerMicron]} {
+    lappend unguided $name
+    continue
+  }
   set margin [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
   set rect [odb::Rect]
   $rect init [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
@@ -308,17 +346,25 @@ foreach name $changed {
   incr guided
 }
 puts "eco: gave guides to $guided nets that had none"
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] changed nets over 20 um have no guides: [lrange $unguided 0 9]"
+}
 
 # Route, and route again the nets whose wires the router cannot read
 # The router stops on DRT-1010 (non-orthogonal wire) when the region that
 # it reroutes holds some of the flow's own wires: 37 of them in r05, on
 # nets such as scan_out_gated_3 whose wire is a set of separate paths. Those
 # nets lose their wires, keep their guides, and are routed with the rest.
+# BALLINA_DRT_ARGS adds options to the detailed route, for example
+# -droute_end_iter 1 to see the first pass's violations; BALLINA_ROUTE_PROBE
+# stops the session after the first route, writing nothing.
+set ::drt_args [expr {[info exists ::env(BALLINA_DRT_ARGS)] ? $::env(BALLINA_DRT_ARGS) : {}}]
 proc route_changed {drc} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    puts "eco: detailed route, attempt $attempt, [clock format [clock seconds] -format %H:%M:%S]"
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc -verbose 0} message]
+    set failed [catch {detailed_route -output_drc $drc -verbose 1 {*}$::drt_args} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       return
@@ -349,6 +395,10 @@ proc route_changed {drc} {
   error "eco: the router still stops on DRT-1010 after four attempts"
 }
 route_changed $::env(BALLINA_ECO).drc.rpt
+if {[info exists ::env(BALLINA_ROUTE_PROBE)]} {
+  puts "eco: route probe done; see $::env(BALLINA_ECO).drc.rpt"
+  exit 0
+}
 
 # Repair antennas on the new wires, as the flow's routing stage does
 # r04's first ECO left five hold buffer inputs on Metal2 at ratios of 248
