@@ -78,4 +78,10 @@ R23    medium    Clock leaves of up to 850 um along SRAM edges   Sinks over 250 
 R24    medium    In the test modes sync, trip, rst_n and leg_id  The same one-core-period bound as in the        sdc, constrained and slack of
                  were timed against clk at the pins, which asks  functional modes; the tester changes rst_n      sign-off in shift and capture
                  the tree's 3 ns insertion on the data side      only with clk stopped
+R25    high      Trace SRAMs T1 and T2 stand 0.18 um apart,      T1 stands 1.8 um clear of T2, the NWell         DRC of sign-off (next full run); floorplan
+                 so their Metal4 supply pins and NWells face     space; the floorplan check wants at least       check macros:back_to_back, which fails r05
+                 across the seam (136 M4.b, 960 NW.b1, r05)      that between the back-to-back macros
+R26    medium    ECO nets of an earlier session, marked by one   The routing round detaches those nets while     the route probe of record r06; r05 ECO
+                 pin off and on, got no global-route guides;     the incremental route starts; box guides        routed 701 nets to 0 violations
+                 box guides crossed the SRAMs (r05 ECO)          only under 20 um, else the round stops
 =====  ========  ==============================================  ==============================================  ==========================================

@@ -497,22 +497,38 @@ Timing ECO
 
 The flow's repair after global routing is skipped, because its incremental
 reroute stops on single-track overflow at the model macros' pin edges
-(GRT-0116). The routed layout is repaired instead by ``flow/eco.tcl`` in two
-rounds, each with one corner loaded, since with two corners in one session
-the generated clocks' latency mixes them:
+(GRT-0116). The routed layout is repaired instead by ``flow/eco.tcl`` in
+rounds of one session each, with one corner and one mode loaded, since with
+two corners in one session the generated clocks' latency mixes them. Each
+round reads an extraction of the layout it reads, made in a session of its
+own and scaled as sign-off scales its corners:
 
-1. Slow corner, on the flow's extracted parasitics: slew, capacitance and
-   fanout (``repair_design``), setup with a 50 ps margin, then hold.
-2. Fast corner, on the first round's extraction: hold.
+1. Slow corner, functional mode: slew, capacitance and fanout
+   (``repair_design``), setup with a 0.4 ns margin for the estimated wires
+   of the nets it changes, then hold. Edits only.
+2. Slow corner, shift mode (sign-off's shift constraints, whose checks take
+   in the capture mode's): reset recovery through the test-mode bypass, and
+   hold of the tester inputs and of the scan paths that join the clock
+   domains, which test_mode puts on one clock. Edits only.
+3. Fast corner, shift mode: hold. Edits only.
+4. Fast corner, functional mode: hold; then every net changed by any round
+   is routed once.
 
 Each round leaves unchanged cells locked while new and resized cells are
-legalized, removes the wires of every net whose pins changed or moved,
-routes those nets again (incremental global route, then detailed route) and
-puts the fill cells back. Hold misses that the repair leaves get delay cells
-(``sg13g2_dlygate4sd3_1``) in front of their endpoint, up to four, where the
-endpoint's setup slack is at least 1.5 ns. The result is the fill stage of
-the flow variant ``eco``, whose final report, netlist and GDS the flow then
-writes; sign-off judges that variant.
+legalized and lists the nets whose pins changed or moved. The routing round
+takes the earlier rounds' nets off their pins while the incremental global
+route starts, so that it gives each of them guides, removes their wires,
+routes them (incremental global route, then detailed route), repairs
+antennas and puts the fill cells back. Hold misses that the repair leaves
+get delay cells (``sg13g2_dlygate4sd3_1``) in front of their endpoint, up
+to four, where the endpoint's setup slack is at least 1.5 ns. The result is
+the fill stage of the flow variant ``eco``, whose final report, netlist and
+GDS the flow then writes; sign-off judges that variant.
+
+The test-mode rounds' hold buffers also sit on paths that the functional
+mode times; on r06 they cost 0.6 ns of functional setup (record r06). A
+functional slow round after them is the planned remedy and is not written
+yet.
 
 Timing constraints
 ------------------

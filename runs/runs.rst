@@ -20,6 +20,9 @@ r03     0465afa     routed, sign-off  -4.156 ns      see record    -1.182 ns    
 r04     6451591     routed, sign-off  -3.554 ns      see record    -3.049 ns      0         0          not read
 r04     af85724     first ECO         -1.408 ns      -11.9 ns      -1.757 ns      0         19,000     0.930 mm2 cells
 r05     ee3c1d1     routed, sign-off  -3.827 ns      -100.2 ns     -1.975 ns      0         0          1.883 mm2 (54.4%)
+r05     4d630b5     full sign-off     -3.827 ns      -100.2 ns     -1.975 ns      0         1,143      1.883 mm2 (54.4%)
+r05     e4f394e     ECO, flow report  -0.14 ns       -0.70 ns      -0.12 ns       0         not run    not read
+r06     e4f394e     ECO, flow report  -0.64 ns       -6.65 ns      -0.08 ns       0         not run    not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -53,3 +56,13 @@ Notes on the rows:
   test modes' adc_data inputs. The ECO stage ran on it up to its routing
   round, which had not ended when the run had to start. Record r05 gives
   every figure.
+- r05's full sign-off row is the run of every check on r05's routed, sealed
+  and filled GDS (``-D variant=base``, the flow's own final database), every
+  DRC deck finished (5.7 hours). Its DRC count is sign-off's, without the
+  906 Pad.fR markers that it leaves uncounted where the kit's bond pad meets
+  its I/O cell. Record r05 gives the items.
+- The ECO rows are the ECO stage's own reports on the flow's extraction,
+  scaled as sign-off scales its corners: setup at func slow, hold the worst
+  of func fast and shift slow after routing. They are not sign-off figures.
+  Record r06 gives both.
+

@@ -17,10 +17,11 @@ review) are in doc/. Run records are in runs/.
 
 ## Targets and results
 
-Sign-off figures are from the full run on r05's routed and sealed GDS
-(`signoff run signoff/ballina.toml -D variant=base`), the flow's own final
-database before the ECO stage. The ECO stage's routing round had not ended
-when that run had to start; record r05 gives what it reached.
+Sign-off figures are from the full run on r05's routed, sealed and filled
+GDS (`signoff run signoff/ballina.toml -D variant=base` at commit 4d630b5),
+the flow's own final database before the ECO stage, with every DRC deck
+finished. The ECO stage has since routed r05 clean; its own reports (not
+sign-off's) are in record r06 and under Open items.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -38,7 +39,7 @@ when that run had to start; record r05 gives what it reached.
 | Current density at 1.25 times the workload | at most 70% of the LEF limit | 28.8% of it at worst (Metal1 rail, peak workload); 21.9% (BIST workload) | r05 |
 | Global route | no overflow | 0 on every layer | r05 |
 | Router violations | none | 0; routing rules and shorts pass | r05 |
-| DRC | no error | not finished at landing; decks done by then: back 1,043 items (Pad.fR pad-exit lengths 906, M4.b 137), density 47 (fill windows), the three extra decks 0 (the slit and via-array items of r03 are gone); front, wells and two more decks still running | r05 |
+| DRC | no error | 1,143 items: NW.b1 960 and M4.b 136 on the 0.18 um seam between trace SRAMs T1 and T2 (opened to 1.8 um in r06), 47 fill-density windows (no Activ or GatPoly fill; some 800 um windows under 25% metal); front-end and extra decks 0; 906 Pad.fR markers at the kit's bond pads not counted | r05 full run, 4d630b5 |
 | LVS | no error | passes every item (the macros, pads and fillers are black boxes, as the kit gives them) | r05 |
 | Clock-pin slew at typical | at most 150 ps | 385.5 ps on the cmd_div divider alone (656 ps on 84 pins in r04) | r05 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 42 of 50 caught; the eight survivors are listed under Open items | r05 |
@@ -111,12 +112,21 @@ Build output goes to build/, which may be a link to a cache folder.
 
 ## Open items
 
-- The ECO stage (`make flow-eco`) is committed and ran on r04 and on r05 up
-  to its routing round, but no signed-off layout has it yet. r05's full run
-  judged the flow's own final database, so the setup, hold, output hold
-  and slew misses that the stage repairs stand in signoff/pending.
-- Test-mode input hold (the adc_data inputs against clk at the pins) and
-  the test-mode reset recovery need an ECO round in the capture mode.
+- The ECO stage (`make flow-eco`) routed r05 to 0 router violations
+  (record r06). Its own reports after routing: func slow setup -0.14 ns
+  (TNS -0.70 ns), func fast hold -0.12 ns, shift slow setup +0.42 ns and
+  hold +0.12 ns; 243 slew and 93 capacitance misses at slow. A sign-off
+  run of this variant was started at the end of the session; until one
+  lands, the figures above are the flow's own database's.
+- The ECO stage's test-mode hold rounds put buffers on paths that the
+  functional mode times too, which cost r06 0.6 ns of functional setup
+  (-0.64 ns after routing). A functional slow round after them is not
+  written yet.
+- r06 (trace SRAM seam opened, ECO stage of commit e4f394e) is routed and
+  sealed but has no sign-off run: r05's DRC took 5.7 hours.
+- Density: the kit's filler leaves Activ and GatPoly unfilled on this die,
+  and some 800 um windows stay under 25% of metal (47 items). The
+  project's own tiled fill is not written yet.
 - The die holds seven SRAM macros, not eight, because LANES = 1 was chosen at
   the first synthesis as the size nearest 32,000 cells, and each lane has one
   candidate table.
