@@ -17,17 +17,19 @@ review) are in doc/. Run records are in runs/.
 
 ## Targets and results
 
-Sign-off figures are from the full run on r05's routed, sealed and filled
-GDS (`signoff run signoff/ballina.toml -D variant=base` at commit 4d630b5),
-the flow's own final database before the ECO stage, with every DRC deck
-finished. The ECO stage has since routed r05 clean; its own reports (not
-sign-off's) are in record r06 and under Open items.
+Two sign-off runs give the figures. The full run on r05's routed, sealed
+and filled GDS (`signoff run signoff/ballina.toml -D variant=base` at commit
+4d630b5) judged the flow's own final database, with every DRC deck
+finished (5.7 hours). Run r05_eco2 (`signoff run signoff/ballina.toml
+--record`, every group but drc, at commit 8754d41) judged the ECO variant
+of the same layout, the default of signoff/ballina.toml. Rows that name r05
+alone are from the full run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | -3.827 ns func slow, 112 endpoints, on nets left unrepaired after global routing (typical +1.383, fast +2.981) | r05, 050e3a5 |
-| Hold, every corner | at least 0 | -0.671 ns func slow (scan_in to a chain's first flop); -0.311 ns output hold at fast (cmd_data) | r05, 050e3a5 |
-| Test modes | setup, hold and recovery at every corner | setup +3.031 ns; hold -1.975 ns at slow (adc_data inputs against clk at the pins); recovery -0.035 ns at slow (reset bypass, 8 registers) | r05, 050e3a5 |
+| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | ECO variant: -0.142 ns func slow, 9 endpoints, 0.699 ns in all (typical and fast pass). Flow's own database: -3.827 ns, 112 endpoints, 100.2 ns | r05_eco2, 8754d41; r05 full run, 4d630b5 |
+| Hold, every corner | at least 0 | ECO variant: -0.019 ns func fast (4 endpoints, trace unit to trace SRAM 3); output hold passes. Flow's own database: -0.671 ns func slow, -0.311 ns output hold at fast | r05_eco2; r05 full run |
+| Test modes | setup, hold and recovery at every corner | ECO variant: setup and recovery pass; hold -0.158 ns at fast, -0.055 ns at typical (adc_data inputs against clk at the pins). Flow's own database: hold -1.975 ns at slow, recovery -0.035 ns | r05_eco2; r05 full run |
 | Placed timing before routing | WNS at least -0.42 ns in func | -0.367 ns (r02, 462f359); -0.545 ns (r03, 0465afa) | r02, r03 |
 | Update latency | at most 899 cycles | 816 cycles (workload run) | bench, 8258cae |
 | Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 | r00, 8589451 |
@@ -112,12 +114,11 @@ Build output goes to build/, which may be a link to a cache folder.
 
 ## Open items
 
-- The ECO stage (`make flow-eco`) routed r05 to 0 router violations
-  (record r06). Its own reports after routing: func slow setup -0.14 ns
-  (TNS -0.70 ns), func fast hold -0.12 ns, shift slow setup +0.42 ns and
-  hold +0.12 ns; 243 slew and 93 capacitance misses at slow. A sign-off
-  run of this variant was started at the end of the session; until one
-  lands, the figures above are the flow's own database's.
+- The ECO variant of r05 misses setup by 0.142 ns at func slow, hold by
+  0.019 ns at func fast and by 0.158 ns on the adc_data inputs in the test
+  modes at fast, and keeps 221 slew and 75 capacitance misses at slow
+  (repair_design runs at the slow corner only). Its DRC has not been run:
+  the layout differs from r05's full run only in the ECO's cells and wires.
 - The ECO stage's test-mode hold rounds put buffers on paths that the
   functional mode times too, which cost r06 0.6 ns of functional setup
   (-0.64 ns after routing). A functional slow round after them is not
