@@ -75,8 +75,25 @@ r05 read:
    after, fast, func:   hold -0.12 ns; 60 slew and 13 capacitance misses
 
 The stage then wrote the eco variant's final report and GDS, sealed and
-filled by the kit's scripts. A sign-off run of this variant
-(``--record``, every group but drc) was started at the end of the session.
+filled by the kit's scripts. Sign-off of this variant, run r05_eco2
+(``signoff run signoff/ballina.toml --record -j 12``, every group but drc,
+commit 8754d41):
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.142 ns; 9 of 15335 endpoints miss, by 0.6989 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.019428 ns; 4 of 15309 endpoints miss
+   fail hold/shift/fast_1p32V_m40C: -0.1582 ns, adc_data[1] to data_in[1]; 9 endpoints
+   fail hold/shift/typ_1p20V_25C: -0.055021 ns; 2 endpoints
+   output hold and recovery pass in every mode and corner
+   electrical: 221 slew and 75 capacitance pins over at slow
+   clocks: 392.14 ps at cmd_div's clock pin at typical
+   PASS lvs 26 of 26, PASS ir (0.309%), PASS power (71.7 mW), PASS antenna
+   SIGNOFF FAIL: the pending rows of output hold and recovery matched nothing
+
+The ECO's own reports read setup 0.002 ns better and func fast hold 0.1 ns
+worse than sign-off, and missed the adc_data inputs' test-mode hold at
+fast, which its fast test-mode round had repaired to its 0.05 ns margin.
 
 r06
 ---

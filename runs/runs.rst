@@ -22,6 +22,7 @@ r04     af85724     first ECO         -1.408 ns      -11.9 ns      -1.757 ns    
 r05     ee3c1d1     routed, sign-off  -3.827 ns      -100.2 ns     -1.975 ns      0         0          1.883 mm2 (54.4%)
 r05     4d630b5     full sign-off     -3.827 ns      -100.2 ns     -1.975 ns      0         1,143      1.883 mm2 (54.4%)
 r05     e4f394e     ECO, flow report  -0.14 ns       -0.70 ns      -0.12 ns       0         not run    not read
+r05     8754d41     ECO, sign-off     -0.142 ns      -0.699 ns     -0.158 ns      0         not run    0.939 mm2 cells
 r06     e4f394e     ECO, flow report  -0.64 ns       -6.65 ns      -0.08 ns       0         not run    not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
@@ -65,4 +66,10 @@ Notes on the rows:
   scaled as sign-off scales its corners: setup at func slow, hold the worst
   of func fast and shift slow after routing. They are not sign-off figures.
   Record r06 gives both.
+- r05's ECO sign-off row is run r05_eco2 (``--record``, every group but
+  drc) on the ECO variant: hold is the worst over modes (shift and capture
+  at fast, adc_data inputs); func fast hold is -0.019 ns. LVS, IR (0.309%)
+  and power (71.7 mW) pass. Its verdict, FAIL, came from two pending rows
+  (output hold, recovery) under which nothing failed any more; they are
+  removed. runs/signoff.csv is written by that run's ``--record``.
 
