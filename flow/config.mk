@@ -11,7 +11,7 @@ export DESIGN_NICKNAME = ballina
 # Outline
 # The core's bounding square in um. The die, pad pitch, notch and macro
 # positions are derived from it in outline.tcl.
-export CORE_SIZE ?= 1975
+export CORE_SIZE ?= 2019
 
 OUTLINE    := $(shell CORE_SIZE=$(CORE_SIZE) tclsh $(BALLINA_FLOW_DIR)/outline.tcl)
 export DIE_AREA  = $(word 1,$(OUTLINE)) $(word 2,$(OUTLINE)) $(word 3,$(OUTLINE)) $(word 4,$(OUTLINE))

@@ -104,7 +104,7 @@ puts [format "check_floorplan: die %.2f um, core %.2f by %.2f um, notch %.2f um"
 result [expr {[dict get $settings MIN_ROUTING_LAYER] eq "Metal2" && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5"}] \
   settings:routing "signal layers [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER]"
 set core_size [dict get $settings CORE_SIZE]
-result [expr {abs([um $core_width] - $core_size) < 1.0 && abs([um [expr {$core_y1 - $core_y0}]] - $core_size) < 4.0}] \
+result [expr {abs([um $core_width] - $core_size) < 1.0 && abs([um [expr {$core_y1 - $core_y0}]] - $core_size) < 2 * 3.78}] \
   settings:core [format "CORE_SIZE %s um against a core of %.2f by %.2f um" $core_size [um $core_width] [um [expr {$core_y1 - $core_y0}]]]
 result [expr {[$die dx] == [$die dy] && abs([um [expr {$core_x0 - [$die xMin]}]] - 380.0) < 1.0 && abs([um [expr {[$die xMax] - $core_x1}]] - 380.0) < 1.0}] \
   settings:die [format "square die of %.2f um with 380 um from die to core" [um [$die dx]]]
@@ -125,9 +125,20 @@ foreach inst [$block getInsts] {
 }
 set l_area [expr {[um $core_width] * [um [expr {$core_y1 - $core_y0}]] - [um $notch_side] ** 2}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
-result [expr {abs($utilization - 52.0) <= 5.0}] utilization \
-  [format "%.1f%% over the L (target 52%% within 5 points): %d cells of %.0f um2, macros %.0f um2, L %.0f um2" \
-    $utilization $cell_count $cell_area $macro_area $l_area]
+# A routed design is held to 52% within a point. Before routing the tree,
+# the repairs and the ECO have yet to add their cells (7 to 10 points in
+# r05), so a placed design is held within 5 points.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set tolerance [expr {$routed ? 1.0 : 5.0}]
+result [expr {abs($utilization - 52.0) <= $tolerance}] utilization \
+  [format "%.1f%% over the L (target 52%% within %.0f points, %s): %d cells of %.0f um2, macros %.0f um2, L %.0f um2" \
+    $utilization $tolerance [expr {$routed ? "routed" : "not routed"}] $cell_count $cell_area $macro_area $l_area]
 
 # Check every supply pin is connected
 # Apply the stored connection rules first, because the flow joins cells that

@@ -118,3 +118,10 @@ load_ff = 5000
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 899
+
+# outline at 52% utilization of the L-shaped core, from the frozen netlist:
+# a 2,019 um core bounding square and a 2,779 um die (7.72 mm2)
+[[goal]]
+figure = "die_area_um2"
+min = 7650000
+max = 7800000
