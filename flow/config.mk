@@ -83,11 +83,17 @@ export POST_CTS_TCL = $(BALLINA_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
-# Repair after global routing is skipped. Its incremental reroute left
-# single-track overflow at the model macros' pin edges, where vertical
-# capacity is zero, and stopped the run (GRT-0116). Slew and timing left
-# after routing are for the ECO stage.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow repairs slew, capacitance and setup after global routing
+# (global_route.tcl); hold is for the tree and ECO stages. Its incremental
+# reroute stopped the run in r03 (GRT-0116) on nets that crossed the model
+# macros, where no vertical layer is free; the cells under the model pair
+# that made them are now kept out (macro_placement.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(BALLINA_FLOW_DIR)/global_route.tcl
+export SETUP_SLACK_MARGIN = 0.1
+# Slew and capacitance are repaired with 15% to spare for the difference
+# between the flow's estimates and sign-off's extraction.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -26,6 +26,8 @@
 #   BALLINA_ROUTE    1 for a routing round
 #   BALLINA_SETUP_MARGIN  setup margin of the slow corner's repair, in ns
 #   BALLINA_REPORT_ONLY  set to report the corner's timing and stop
+#   BALLINA_SETUP_ONLY   set for a slow round that repairs slew,
+#                    capacitance and setup but leaves hold alone
 #   HOLD_SLACK_MARGIN, FILL_CELLS, FASTROUTE_TCL, RCX_RULES as in the flow
 #
 # Only new and resized cells move. A net whose pins change or move loses
@@ -220,8 +222,10 @@ if {$corner eq "slow"} {
   repair_design
   repair_timing -setup -setup_margin $::env(BALLINA_SETUP_MARGIN)
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-mend_hold $::env(HOLD_SLACK_MARGIN)
+if {![info exists ::env(BALLINA_SETUP_ONLY)]} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  mend_hold $::env(HOLD_SLACK_MARGIN)
+}
 
 # Legalize the new and resized cells around the others
 set locked {}

@@ -97,3 +97,16 @@ proc soft_blockage {x0 y0 x1 y1} {
 soft_blockage [expr {$trace_x - $mouth}] [expr {$trace3_y + $tall}] [expr {$trace_x + $mouth}] $trace2_y
 soft_blockage [expr {$trace_x - $mouth}] [expr {$trace1_y + $tall}] [expr {$trace_x + $mouth}] $trace0_y
 soft_blockage [expr {$model_x - $mouth}] [expr {$model0_y + $tall}] [expr {$model_x + $mouth}] $model1_y
+
+# Keep cells out from under the model pair
+# No vertical routing layer crosses a macro: its obstructions cover Metal2
+# to Metal4 and its supply pins run up Metal4, while Metal5 is horizontal.
+# A net from a cell in the strip below M0 to the logic above must go round
+# a 784 um macro. In r06's global route every overflow left after 15
+# iterations was such a net, and the incremental route after repair stopped
+# on them in r03 (GRT-0116). The strip is left to the bottom pads' routes.
+set strip [odb::dbBlockage_create $block \
+  [expr {round(($model_x - $mouth) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round(($notch_x0) * $dbu)}] [expr {round($model0_y * $dbu)}]]
+utl::info FLW 913 [format "Placement blockage under the model pair: %.2f to %.2f by %.2f to %.2f um" \
+  [expr {$model_x - $mouth}] $notch_x0 $core_y0 $model0_y]

@@ -219,6 +219,31 @@ set depth [expr {[mean $command_arrivals] - $divider_arrival}]
 set net [move_up [$divider findITerm CLK] $depth $target]
 utl::info FLW 964 [format "Clocked the command clock divider from %s, subtree %.3f ns." [$net getName] $depth]
 
+# Buffer a moved gate's clock pin at the end of a long wire
+# The nets nearest the root are the longest: in r05 the divider's clock pin
+# sat on the net of the clk pad's repair buffer, 780 um from its driver,
+# and read 392 ps of slew at typical against 150 ps. A gate whose pin lies
+# farther than long_wire from its new net's driver gets a buffer of its own
+# beside it, which takes the long wire and alone drives the clock pin.
+proc buffer_beside {iterm name} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || [distance [pin_xy $driver] [pin_xy $iterm]] <= $::long_wire} {
+    return
+  }
+  lassign [pin_xy $iterm] x y
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta_pin $iterm]] \
+    -location [list $x [expr {$y + 3.78}]] -buffer_name $name -net_name ${name}_net
+  utl::info FLW 968 [format "Buffered the clock pin of %s, %.0f um from %s." \
+    [[$iterm getInst] getName] [distance [pin_xy $driver] [pin_xy $iterm]] [[$driver getInst] getName]]
+}
+buffer_beside [$divider findITerm CLK] clkbuf_cmd_div
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_lane*u_clock_gate* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    buffer_beside [$inst findITerm CLK] clkbuf_lane_gate_[incr ::lane_gate_count]
+  }
+}
+
 # Report the balanced tree
 estimate_parasitics -placement
 report_worst_slack -max
