@@ -4,7 +4,8 @@ SHELL   := /bin/bash
 THREADS ?= 8
 SIGNOFF := signoff run signoff/ballina.toml
 
-.PHONY: all cases bench mutants early ci-checks ci-layout current-density current-density-fault synth floorplan global-place place cts route gds \
+
+.PHONY: all cases bench mutants early ci-checks ci-layout current-density current-density-fault clock-report clock-report-fault synth floorplan global-place place cts route gds \
   check-floorplan image signoff views clean
 
 all: gds
@@ -104,6 +105,28 @@ signoff: gds
 	$(MAKE) check-floorplan ODB=$(BALLINA_FINAL)
 	$(MAKE) scan-sim xcheck-sim bist-sim
 	$(MAKE) scan-sim-fault xcheck-sim-fault bist-sim-fault
+	$(MAKE) clock-report-fault
+	$(MAKE) clock-report
+
+# Report the clock trees on sign-off's extraction
+# The typical corner's run holds the balanced registers to the plan's
+# insertion delay and skew targets; the slow and fast runs only report.
+CLOCK_SPEF = build/signoff/ballina/parasitics
+clock-report:
+	mkdir -p build/clock
+	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  BALLINA_ODB=$(BALLINA_FINAL) BALLINA_CORNER=$${corner%%:*} BALLINA_SPEF=$(CLOCK_SPEF)/$${corner#*:}.spef \
+	    openroad -no_init -exit scripts/clock_report.tcl > build/clock/$${corner%%:*}.rpt 2>&1 \
+	    || { tail -20 build/clock/$${corner%%:*}.rpt; exit 1; }; \
+	done
+	grep "^clock_report: M" build/clock/typ.rpt
+
+# Show that the clock report fails targets that the tree cannot meet
+clock-report-fault:
+	if BALLINA_ODB=$(BALLINA_FINAL) BALLINA_CORNER=typ BALLINA_SPEF=$(CLOCK_SPEF)/typ_1p20V_25C.spef \
+	  BALLINA_CLOCK_TARGETS="clk 0.5 0.01" openroad -no_init -exit scripts/clock_report.tcl > build/clock/fault.rpt 2>&1; then \
+	  echo "clock_report passed a 10 ps skew target"; exit 1; fi
+	grep "^clock_report: MISSED clk" build/clock/fault.rpt
 
 # Check supply current density on both workloads
 current-density:

@@ -492,16 +492,56 @@ slow corner keeps the whole period less setup. ``scripts/clock_report.tcl``
 reports insertion delay and skew per clock and sink kind and each macro's
 clock against its read registers, one corner per session.
 
+The report keeps apart the sinks that are offset on purpose: the divider,
+clocked early, the macros, clocked before their read registers, and the
+read registers themselves, which the long-wire buffers along the macro
+edges clock late. The remaining registers of each clock are the balanced
+set, and the tree is designed for these figures at the typical corner:
+
+==========  ====================  ==========
+Clock       Insertion delay, max  Skew, max
+==========  ====================  ==========
+clk         3.0 ns                0.8 ns
+cmd_div     3.0 ns                0.5 ns
+adc_clk     2.0 ns                0.5 ns
+spi_sclk    2.0 ns                0.5 ns
+==========  ====================  ==========
+
+The skew figure for ``clk`` allows for the lane's gated subtree and the
+moved gates, which the tree builder does not balance against the free
+registers. ``make clock-report`` runs the report at all three corners on
+sign-off's extraction and fails when the typical corner misses a target.
+On r05's ECO variant with run r05_eco2's extraction every target is met
+(``clk`` registers 1.821 to 2.520 ns, 0.700 ns of skew; ``cmd_div`` 0.253
+ns; ``adc_clk`` 0.439 ns; ``spi_sclk`` 0.020 ns). r06's layout, read on the
+flow's own final extraction, misses the ``clk`` target (1.955 to 3.174 ns,
+1.219 ns of skew); it has no sign-off extraction.
+
+A gate moved up the tree whose clock pin lies more than 250 um from its new
+net's driver gets a buffer of its own beside it: in r05 the divider sat
+783 um down the net of the ``clk`` pad's repair buffer and its clock pin
+read 392 ps of slew at typical.
+
 Timing ECO
 ----------
 
-The flow's repair after global routing is skipped, because its incremental
-reroute stops on single-track overflow at the model macros' pin edges
-(GRT-0116). The routed layout is repaired instead by ``flow/eco.tcl`` in
-rounds of one session each, with one corner and one mode loaded, since with
-two corners in one session the generated clocks' latency mixes them. Each
-round reads an extraction of the layout it reads, made in a session of its
-own and scaled as sign-off scales its corners:
+The flow repairs slew, capacitance and setup after global routing, on the
+global route's parasitics, which follow the detours round the macros that
+placement's estimates miss; hold is left to the tree stage and to the ECO
+stage (``flow/global_route.tcl``). Runs r03 to r06 skipped that repair,
+because its incremental reroute stopped on overflow (GRT-0116). The
+overflow was nets routed straight over a macro: the SRAM's obstructions
+cover Metal2 to Metal4 and its supply pins run up Metal4, Metal5 is
+horizontal, so no vertical layer crosses a macro. On r06's tree every
+overflow left after 15 global-route iterations was a clock net from a leaf
+buffer in the strip under model macro M0 to registers above it. The strip
+now has a placement blockage and carries only the bottom pads' routes.
+
+The routed layout is then repaired by ``flow/eco.tcl`` in rounds of one
+session each, with one corner and one mode loaded, since with two corners in
+one session the generated clocks' latency mixes them. Each round reads an
+extraction of the layout it reads, made in a session of its own and scaled
+as sign-off scales its corners:
 
 1. Slow corner, functional mode: slew, capacitance and fanout
    (``repair_design``), setup with a 0.4 ns margin for the estimated wires
@@ -511,24 +551,25 @@ own and scaled as sign-off scales its corners:
    hold of the tester inputs and of the scan paths that join the clock
    domains, which test_mode puts on one clock. Edits only.
 3. Fast corner, shift mode: hold. Edits only.
-4. Fast corner, functional mode: hold; then every net changed by any round
+4. Slow corner, functional mode again: slew, capacitance and setup with the
+   same margin, hold left alone. The test-mode hold buffers of rounds 2 and
+   3 sit on paths that the functional mode times too, and cost r06 0.6 ns
+   of functional setup. Edits only.
+5. Fast corner, functional mode: hold; then every net changed by any round
    is routed once.
 
-Each round leaves unchanged cells locked while new and resized cells are
-legalized and lists the nets whose pins changed or moved. The routing round
-takes the earlier rounds' nets off their pins while the incremental global
-route starts, so that it gives each of them guides, removes their wires,
-routes them (incremental global route, then detailed route), repairs
-antennas and puts the fill cells back. Hold misses that the repair leaves
-get delay cells (``sg13g2_dlygate4sd3_1``) in front of their endpoint, up
-to four, where the endpoint's setup slack is at least 1.5 ns. The result is
-the fill stage of the flow variant ``eco``, whose final report, netlist and
-GDS the flow then writes; sign-off judges that variant.
-
-The test-mode rounds' hold buffers also sit on paths that the functional
-mode times; on r06 they cost 0.6 ns of functional setup (record r06). A
-functional slow round after them is the planned remedy and is not written
-yet.
+Every hold repair keeps a 0.1 ns margin: with 0.05 ns, run r05_eco2 found
+-0.019 ns at sign-off's fast corner where the ECO had seen none. Each round
+leaves unchanged cells locked while new and resized cells are legalized and
+lists the nets whose pins changed or moved. The routing round takes the
+earlier rounds' nets off their pins while the incremental global route
+starts, so that it gives each of them guides, removes their wires, routes
+them (incremental global route, then detailed route), repairs antennas and
+puts the fill cells back. Hold misses that the repair leaves get delay cells
+(``sg13g2_dlygate4sd3_1``) in front of their endpoint, up to four, where the
+endpoint's setup slack is at least 1.5 ns. The result is the fill stage of
+the flow variant ``eco``, whose final report, netlist and GDS the flow then
+writes; sign-off judges that variant.
 
 Timing constraints
 ------------------
@@ -578,22 +619,33 @@ pitch is (die - 640 um) / 22. The core is L-shaped. The lower-right square,
 a third of the core width on a side, is the notch for the analog front end
 and holds no rows, cells, wires or grid.
 
-The outline is sized for 52% utilization of the L, counting standard cells
-without fill and decap, plus the macros:
+The outline is sized for 52% utilization of the L on the routed design,
+counting standard cells without fill and decap, plus the macros. Runs r01
+to r06 used a 1,975 um core, sized from the first global placement, and
+r05's routed design used 54.4% of that L. The outline is now derived from
+r05's routed cell area, the frozen netlist's (RTL freeze, commit 8258cae):
 
 ===============================================  ================
 Quantity                                         Value
 ===============================================  ================
 Macros (six 512x64, one 256x32 at LANES = 1)     0.950 mm2
-Standard cells at global placement               0.715 mm2
-Scan flop growth (about 7,300 flops x 20 um2)    0.146 mm2
-L area at 52%                                    3.48 mm2
-Core bounding square, sqrt(L x 9 / 8)            1,979 um
-Chosen core                                      1,975 um
-Notch                                            658 um
-Die                                              2,735 um
-Pad pitch                                        95 um
+Standard cells, routed r05 (no fill or decap)    0.933 mm2
+L area at 52%                                    3.622 mm2
+Core bounding square, sqrt(L x 9 / 8)            2,018.7 um
+Chosen core (CORE_SIZE)                          2,019 um
+Core on the cell grid (outline.tcl)              2,018.40 x 2,014.74 um
+Notch, a third of the core width                 672.80 um
+Die, core + 2 x 380 um                           2,779 um (7.72 mm2)
+Pad pitch, (die - 640 um) / 22                   97.2 um
 ===============================================  ================
+
+``flow/outline.tcl`` derives every length from CORE_SIZE: the die, the pad
+pitch, the core corners on the 0.48 um site and 3.78 um row grids (the
+height is a whole number of rows, so it is 4.3 um short of the width), the
+notch, and through them the pad slots, macro positions, channels, reserved
+slots and grid offsets. The floorplan check holds a routed design to 52%
+within one point, and a placed one within five, since the tree, the
+repairs and the ECO stage add 7 to 10 points after global placement.
 
 The standard-cell figure comes from the first global placement with scan
 flops not yet in. The trace column (T0 to T3) stands flush with the right

@@ -43,18 +43,47 @@ report_wns
 
 # Sort clock sinks by clock and kind
 # A sink is a register clock pin, a macro clock pin or a clock gate's input.
+# Two kinds of sink are offset on purpose and kept apart from the balanced
+# registers: the command clock divider, clocked early because the command
+# tree starts at it, and the registers that read a macro's output, which
+# the long-wire buffers along the macro edges clock late (the macro itself
+# is clocked before them). Both are set out in the plan's clock tree section.
+set block [ord::get_db_block]
+set readers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {[[[$sink getInst] getMaster] isSequential] && ![[[$sink getInst] getMaster] isBlock]} {
+        dict set readers [string map {\\ {}} [[$sink getInst] getName]] 1
+      }
+    }
+  }
+}
 proc sink_kind {pin} {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set inst [get_full_name [get_cells -of_objects $pin]]
   if {[string match RM_IHPSG13_* $cell]} {
     return macro
   }
   if {[string match sg13g2_*lgcp* $cell]} {
     return gate
   }
+  if {[string match *cmd_div\$* $inst]} {
+    return divider
+  }
+  if {[dict exists $::readers [string map {\\ {}} $inst]]} {
+    return reader
+  }
   return register
 }
 
-set block [ord::get_db_block]
 set arrivals {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
@@ -64,13 +93,58 @@ foreach clock [all_clocks] {
 }
 
 # Report insertion delay and skew
+# The balanced registers of each clock are the kind "register"; "all" gives
+# every sink of the clock, the offset ones included.
 puts [format "\n%-10s %-9s %6s %9s %9s %9s %9s" Clock Sinks Count "Min ns" "Mean ns" "Max ns" "Skew ns"]
+set all {}
 dict for {key values} $arrivals {
   lassign $key clock_name kind
+  dict lappend all $clock_name {*}$values
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   puts [format "%-10s %-9s %6d %9.3f %9.3f %9.3f %9.3f" $clock_name $kind [llength $values] $low $mean $high [expr {$high - $low}]]
+}
+dict for {clock_name values} $all {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "%-10s %-9s %6d %9.3f %9.3f %9.3f %9.3f" $clock_name all [llength $values] $low $mean $high [expr {$high - $low}]]
+}
+
+# Hold the balanced registers to the tree's design targets
+# The plan's clock tree section gives, at the typical corner, the largest
+# insertion delay and skew of each clock's balanced registers. Targets are
+# judged at the typical corner only; other corners are reported.
+# BALLINA_CLOCK_TARGETS overrides them as a list of clock, insertion and
+# skew in ns.
+set targets {clk {3.0 0.8} adc_clk {2.0 0.5} spi_sclk {2.0 0.5} cmd_div {3.0 0.5}}
+if {[info exists ::env(BALLINA_CLOCK_TARGETS)]} {
+  set targets {}
+  foreach {clock_name insertion skew} $::env(BALLINA_CLOCK_TARGETS) {
+    dict set targets $clock_name [list $insertion $skew]
+  }
+}
+set missed 0
+if {$corner eq "typ"} {
+  puts ""
+  dict for {clock_name limits} $targets {
+    lassign $limits insertion_limit skew_limit
+    if {![dict exists $arrivals "$clock_name register"]} {
+      puts "clock_report: MISSED $clock_name has no balanced registers"
+      incr missed
+      continue
+    }
+    set values [dict get $arrivals "$clock_name register"]
+    set high [tcl::mathfunc::max {*}$values]
+    set skew [expr {$high - [tcl::mathfunc::min {*}$values]}]
+    set ok [expr {$high <= $insertion_limit && $skew <= $skew_limit}]
+    if {!$ok} {
+      incr missed
+    }
+    puts [format "clock_report: %s %s insertion %.3f ns (at most %.3f), skew %.3f ns (at most %.3f)" \
+      [expr {$ok ? "MET" : "MISSED"}] $clock_name $high $insertion_limit $skew $skew_limit]
+  }
 }
 
 # Compare each macro's clock with its read registers
@@ -105,4 +179,9 @@ foreach inst [$block getInsts] {
   }
   puts [format "%-32s %9.3f %9.3f %9.3f %6d" $name $macro_arrival \
     [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals] [llength $register_arrivals]]
+}
+
+if {$missed} {
+  puts "clock_report: $missed clock target(s) missed"
+  exit 1
 }
