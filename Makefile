@@ -5,7 +5,7 @@ THREADS ?= 8
 SIGNOFF := signoff run signoff/ballina.toml
 
 
-.PHONY: all cases bench mutants early ci-checks ci-layout current-density current-density-fault clock-report clock-report-fault synth floorplan global-place place cts route gds \
+.PHONY: all cases bench mutants early ci-checks ci-layout current-density current-density-fault clock-report clock-report-fault drc-every synth floorplan global-place place cts route gds \
   check-floorplan image signoff views clean
 
 all: gds
@@ -127,6 +127,10 @@ clock-report-fault:
 	  BALLINA_CLOCK_TARGETS="clk 0.5 0.01" openroad -no_init -exit scripts/clock_report.tcl > build/clock/fault.rpt 2>&1; then \
 	  echo "clock_report passed a 10 ps skew target"; exit 1; fi
 	grep "^clock_report: MISSED clk" build/clock/fault.rpt
+
+# Run every DRC deck, the kit's extra rules included (several hours)
+drc-every:
+	signoff run signoff/ballina_decks.toml --only drc -j $(THREADS) --out build/signoff/decks
 
 # Check supply current density on both workloads
 current-density:

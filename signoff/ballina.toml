@@ -18,6 +18,15 @@ synth = "build/$work/results/ihp-sg13g2/ballina/base/1_2_yosys.v"
 odb = "build/$work/results/ihp-sg13g2/ballina/$variant/$stage.odb"
 gds = "build/$work/results/ihp-sg13g2/ballina/$variant/ballina_final.gds"
 
+# DRC decks
+# The kit's extra rules are left out, as at a release of over 10,000
+# cells. On r05's full run their first part alone ran 19,361 s on one core
+# (the rest of sign-off took 1.6 h), which no run within the 5-hour budget
+# of make signoff can hold. make drc-every runs every deck, the extra rules
+# included, through signoff/ballina_decks.toml.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
