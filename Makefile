@@ -5,7 +5,7 @@ THREADS ?= 8
 SIGNOFF := signoff run signoff/ballina.toml
 
 
-.PHONY: all cases bench mutants early ci-checks ci-layout current-density current-density-fault clock-report clock-report-fault drc-every synth floorplan global-place place cts route gds \
+.PHONY: all cases bench mutants early ci-checks ci-layout current-density current-density-fault clock-report clock-report-fault drc-every pads synth floorplan global-place place cts route gds \
   check-floorplan image signoff views clean
 
 all: gds
@@ -13,6 +13,11 @@ all: gds
 # Regenerate the testbench's inputs and expected data
 cases:
 	python3 model/gen_cases.py --out tests/cases
+
+# Regenerate the pad list from the pad ring's table, the outline and the
+# constraints (the floorplan check compares the layout with it)
+pads:
+	python3 scripts/pad_list.py > doc/pads.rst.new && mv doc/pads.rst.new doc/pads.rst
 
 # Run the testbench on the RTL through sign-off
 bench:

@@ -343,6 +343,135 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {[llength $wrong_type] == 0}] pads:types "wrong pad cells: $wrong_type"
 
+# Read the pad list
+# The list comes from BALLINA_PAD_LIST, or the one in doc/. Its table is
+# cut into columns at the gaps of its border line, as reStructuredText does.
+set list_path $root/doc/pads.rst
+if {[info exists ::env(BALLINA_PAD_LIST)] && $::env(BALLINA_PAD_LIST) ne ""} {
+  set list_path [file normalize $::env(BALLINA_PAD_LIST)]
+}
+puts "check_floorplan: reading the pad list $list_path"
+set listed {}
+set list_errors {}
+if {[catch {open $list_path} list_file]} {
+  lappend list_errors "cannot read $list_path"
+} else {
+  set list_lines [split [read $list_file] "\n"]
+  close $list_file
+  set header_at [lsearch -regexp $list_lines {^Side +Slot +}]
+  if {$header_at < 1} {
+    lappend list_errors "no pad table in $list_path"
+  } else {
+    set spans [regexp -all -inline -indices {=+} [lindex $list_lines [expr {$header_at - 1}]]]
+    set columns {}
+    foreach span $spans {
+      lappend columns [string trim [string range [lindex $list_lines $header_at] {*}$span]]
+    }
+    foreach line [lrange $list_lines [expr {$header_at + 2}] end] {
+      if {[regexp {^=+( +=+)*$} $line]} {
+        break
+      }
+      set row {}
+      set last [expr {[llength $spans] - 1}]
+      for {set k 0} {$k <= $last} {incr k} {
+        set start [lindex $spans $k 0]
+        set end [expr {$k < $last ? [lindex $spans [expr {$k + 1}] 0] - 1 : "end"}]
+        dict set row [lindex $columns $k] [string trim [string range $line $start $end]]
+      }
+      lappend listed $row
+    }
+  }
+}
+set list_slots {}
+foreach row $listed {
+  foreach column {Side Slot {X (um)} {Y (um)} Use Instance Cell Net} {
+    if {![dict exists $row $column]} {
+      lappend list_errors "no column '$column'"
+      break
+    }
+  }
+  if {[llength $list_errors] > 0} {
+    break
+  }
+  set key "[dict get $row Side] [dict get $row Slot]"
+  if {[dict exists $list_slots $key]} {
+    lappend list_errors "$key listed twice"
+  }
+  dict set list_slots $key $row
+}
+foreach side {left right top bottom} {
+  for {set slot 0} {$slot < 22} {incr slot} {
+    if {[llength $list_errors] == 0 && ![dict exists $list_slots "$side $slot"]} {
+      lappend list_errors "$side $slot not listed"
+    }
+  }
+}
+result [expr {[llength $list_errors] == 0 && [dict size $list_slots] == 88}] pads:list \
+  "[dict size $list_slots] slots in the pad list [lrange $list_errors 0 4]"
+
+# Hold each listed pad to the layout
+# A pad must sit on its listed side and slot with its centre within 1 um
+# of the listed one, be of the listed cell and carry the listed net on its
+# pad pin, or for a supply pad on the supply pin that its cell serves.
+set off_place {}
+set off_cell {}
+set unlisted {}
+set occupied {}
+dict for {name place} $pads {
+  dict set occupied "[lindex $place 0] [lindex $place 1]" $name
+}
+dict for {key row} $list_slots {
+  set name [dict get $row Instance]
+  if {$name eq ""} {
+    if {[dict exists $occupied $key]} {
+      lappend off_place "[dict get $occupied $key] in [dict get $row Use] slot $key"
+    }
+    continue
+  }
+  if {![dict exists $pads $name]} {
+    lappend off_place "$name missing"
+    continue
+  }
+  lassign [dict get $pads $name] side slot inst
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set listed_x [dict get $row {X (um)}]
+  set listed_y [dict get $row {Y (um)}]
+  if {"$side $slot" ne $key || ![string is double -strict $listed_x] || ![string is double -strict $listed_y]
+      || abs($x - $listed_x) > 1.0 || abs($y - $listed_y) > 1.0} {
+    lappend off_place [format "%s at %s %d (%.1f, %.1f), listed at %s (%s, %s)" $name $side $slot $x $y \
+      $key $listed_x $listed_y]
+  }
+  set master [[$inst getMaster] getName]
+  set pin NULL
+  if {[dict get $row Use] eq "signal"} {
+    set pin [$inst findITerm pad]
+  } elseif {[regexp {Pad((?:IO)?V(?:dd|ss))$} $master -> supply]} {
+    # Every pad joins all four ring supplies, so a supply pad's own net is
+    # the one that its cell is named after (sg13g2_IOPadVdd for VDD).
+    set pin [$inst findITerm [string tolower $supply]]
+  }
+  set net ""
+  if {$pin ne "NULL" && $pin ne "" && [$pin getNet] ne "NULL"} {
+    set net [[$pin getNet] getName]
+  }
+  if {$master ne [dict get $row Cell] || $net ne [dict get $row Net]} {
+    lappend off_cell "$name is $master on '$net', listed as [dict get $row Cell] on [dict get $row Net]"
+  }
+}
+dict for {name place} $pads {
+  set key "[lindex $place 0] [lindex $place 1]"
+  if {![dict exists $list_slots $key] || [dict get $list_slots $key Instance] ne $name} {
+    lappend unlisted "$name at $key"
+  }
+}
+result [expr {[dict size $list_slots] > 0 && [llength $off_place] == 0}] pads:list_places \
+  "pads off their listed slot or centre: [lrange $off_place 0 4]"
+result [expr {[dict size $list_slots] > 0 && [llength $off_cell] == 0}] pads:list_cells \
+  "pads of another cell or net than listed: [lrange $off_cell 0 4]"
+result [expr {[llength $unlisted] == 0}] pads:list_complete "pads not in the list at their slot: [lrange $unlisted 0 4]"
+
 # Check the ring closes
 # Pads, corners and I/O filler must abut all round, so the ring's rails
 # continue past every empty slot.
@@ -448,8 +577,13 @@ foreach name {VDD VSS} {
       set layer [[$box getTechLayer] getName]
       if {$layer eq "Metal5" && max([$box getDX], [$box getDY]) > 10.0 * $dbu} {
         set covered 0
+        # The macro grid is built over the macro's boundary, and carried
+        # r07's straps 4.46 um past the left edge of the candidate table,
+        # so a strap may pass a macro's edge by up to 5 um.
+        set overhang [expr {round(5.0 * $dbu)}]
         foreach macro $macro_boxes {
-          if {[$box xMin] >= [$macro xMin] && [$box xMax] <= [$macro xMax] && [$box yMin] >= [$macro yMin] && [$box yMax] <= [$macro yMax]} {
+          if {[$box xMin] >= [$macro xMin] - $overhang && [$box xMax] <= [$macro xMax] + $overhang
+              && [$box yMin] >= [$macro yMin] - $overhang && [$box yMax] <= [$macro yMax] + $overhang} {
             set covered 1
           }
         }
