@@ -89,7 +89,6 @@ export HOLD_SLACK_MARGIN = 0.05
 # macros, where no vertical layer is free; the cells under the model pair
 # that made them are now kept out (macro_placement.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(BALLINA_FLOW_DIR)/global_route.tcl
-export SETUP_SLACK_MARGIN = 0.1
 # Slew and capacitance are repaired with 15% to spare for the difference
 # between the flow's estimates and sign-off's extraction.
 export SLEW_MARGIN = 15

@@ -12,8 +12,9 @@
 # at the scan clock, and its hold repair had not converged after 20
 # iterations in 7 minutes.
 proc ::repair_timing_helper {args} {
-  set additional_args {-setup}
-  append_env_var additional_args SETUP_SLACK_MARGIN -setup_margin 1
+  # A 0.1 ns setup margin here only: at the tree stage the same margin left
+  # hold repair stalled at -1.916 ns for over 1,000 iterations in r07.
+  set additional_args {-setup -setup_margin 0.1}
   append_env_var additional_args SETUP_MOVE_SEQUENCE -sequence 1
   append_env_var additional_args TNS_END_PERCENT -repair_tns 1
   append_env_var additional_args SKIP_PIN_SWAP -skip_pin_swap 0
