@@ -27,11 +27,16 @@ gds = "build/$work/results/ihp-sg13g2/ballina/$variant/ballina_final.gds"
 [decks]
 extra_rules = false
 
+# SRAM models
+# The PDK's behavioural core stands behind a wrapper in which the BIST run of
+# the testbench plants a stuck cell, to show that BIST finds it.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # Pad cells join each corner's standard cells
 [[corner]]

@@ -792,6 +792,20 @@ module ballina_tb;
     return value;
   endfunction
 
+  // BIST_STATUS after a run in which every 512x64 macro fails
+  function automatic logic [31:0] bist_failed_512x64();
+    logic [31:0] value;
+    value = bist_passed();
+    for (int k = case_lanes; k < case_lanes + 6; k++) begin
+      if (k < 8) begin
+        value[8 + k] = 1'b0;
+      end else begin
+        value[24] = 1'b0;
+      end
+    end
+    return value;
+  endfunction
+
   task automatic print_update_figure();
     logic [31:0] data;
     reg_read(REG_UPDATE_MAX, data);
@@ -1207,6 +1221,26 @@ module ballina_tb;
     note("BIST from the pad done");
     expect_reg(REG_FLAGS, 0, 32'h1FF, "FLAGS after the pad BIST");
     expect_reg(REG_STATUS, 32'h20, 32'h38, "STATUS after the pad BIST");
+
+    // BIST with a stuck cell in every 512x64 macro
+    // The cell shows only in a plain read, so a BIST that skips a read, or
+    // writes while it reads, reports these macros as passing.
+    sram_fault::address = 301;
+    sram_fault::bit_index = 37;
+    sram_fault::value = 1'b1;
+    sram_fault::width = 64;
+    reg_write(REG_BIST_CTRL, 32'h1);
+    deadline = $realtime + 80000.0;
+    do begin
+      reg_read(REG_BIST_STATUS, data);
+    end while (data[0] !== 1'b1 && $realtime < deadline);
+    sram_fault::width = 0;
+    if (data !== bist_failed_512x64()) begin
+      fail($sformatf("BIST_STATUS with a stuck cell in the 512x64 macros is %h, expected %h", data,
+                     bist_failed_512x64()));
+    end
+    note("BIST with a stuck cell done");
+    expect_reg(REG_FLAGS, 0, 32'h1FF, "FLAGS after the BIST with a stuck cell");
     finish_schedule();
   endtask
 
@@ -1719,6 +1753,13 @@ module ballina_tb;
     send_record(4, -1);
     held_lead_ns = adc_last_word_time - frame_last_word[5];
 
+    // ADC link reset while the frame is held
+    // The reset clears the receiver's output word, and the held frame must
+    // keep every sample, module 15's current (the last word) included.
+    note("ADC link reset with a complete frame held");
+    reg_write(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN | CTRL_ADC_RESET);
+    reg_write(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN);
+
     // Latency of record 3's update, which started at its frame
     at_half(5, 8800.0);
     expect_reg(REG_UPDATE_COUNT, 4, 32'hFFFF, "UPDATE_COUNT between the two updates");
@@ -1750,6 +1791,12 @@ module ballina_tb;
     reg_read(REG_UPDATE_LAST, data);
     if (data[15:0] >= UPDATE_LIMIT || data[15:0] + 6 < latency_alone || data[15:0] > latency_alone + 6) begin
       fail($sformatf("UPDATE_LAST is %0d cycles after an update that started at its frame", data[15:0]));
+    end
+
+    // Samples of the frame that was held over the ADC link reset
+    for (int m = 14; m < MODULES; m++) begin
+      check_trace_word(0, 4, m, 0, 0);
+      check_trace_word(0, 4, m, 0, 1);
     end
   endtask
 
