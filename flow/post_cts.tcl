@@ -259,5 +259,11 @@ if {[info exists ::env(BALLINA_TREE_ONLY)]} {
 }
 
 # Repair and legalize
-repair_timing_helper
+# With BALLINA_TREE_SETUP_ONLY set, hold is left to the ECO stage, which
+# times one corner at a time on the routed layout.
+if {[info exists ::env(BALLINA_TREE_SETUP_ONLY)]} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
