@@ -2,6 +2,8 @@
 
 SHELL   := /bin/bash
 THREADS ?= 8
+# Sign-off's groups run side by side; each tool in them takes one or two cores.
+SIGNOFF_JOBS ?= 12
 SIGNOFF := signoff run signoff/ballina.toml
 
 
@@ -103,8 +105,8 @@ bist-sim-fault:
 # The full sign-off run comes first, so its parasitics serve the views. The
 # BIST workload is the power and IR run's second variant.
 signoff: gds
-	$(SIGNOFF) -j $(THREADS) || true
-	$(SIGNOFF) -j $(THREADS) --only power,ir --out build/signoff/bist_power \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) || true
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/bist_power \
 	  -D power_run=test=bist -D power_from=bist_from_ns -D power_to=bist_to_ns || true
 	$(MAKE) current-density current-density-fault
 	$(MAKE) check-floorplan ODB=$(BALLINA_FINAL)

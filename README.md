@@ -63,25 +63,31 @@ line and branch coverage on every landing (`make ci-checks`).
 ## Sign-off
 
 `signoff run signoff/ballina.toml` judges the ECO variant of build/flow
-(`-D variant=base` judges the flow's own final database). Where the command
-cannot serve the design, the item stays open in signoff/pending with a
-reason that starts with 'tool:', and the project's smallest own check
-stands in:
+(`-D variant=base` judges the flow's own final database, `-D work=NAME`
+another run's folder). It leaves out the kit's extra DRC rules, as a
+release of over 10,000 cells does: on r05's full run their first part alone
+ran 19,361 s on one core. `make drc-every` runs the drc group with every
+deck, the extra rules included, through signoff/ballina_decks.toml.
 
-- routing:top_layer counts the bond pads' TopMetal2 pin shapes, which the
-  pad ring places (PAD-0116), as signal wiring above Metal5. Tried again
-  with signoff 1.6d on r04 and r05, it still fails. The layout has no
-  signal wire above Metal5 (wire_length_TopMetal1_um and
-  wire_length_TopMetal2_um are 0 in sign-off's figures), and the project's
-  floorplan check (scripts/check_floorplan.tcl, routing:layers) finds none.
+No item is open for a fault of the command itself ('tool:' rows). One limit
+misstates the requirements for a chip with a pad ring, and stays open in
+signoff/pending with that reason:
+
+- routing:top_layer (Metal5) counts the chip's 56 signal ports, which are
+  the bond pads' TopMetal2 shapes of the kit's I/O cells (PAD-0116); ports
+  count too ('signoff help layout', routing). The requirements put signals
+  on Metal1 to Metal5 and the grid on TopMetal1 and TopMetal2. No signal
+  wire is routed above Metal5 (wire_length_TopMetal1_um and
+  wire_length_TopMetal2_um are 0 in sign-off's figures), and the floorplan
+  check's routing:layers (scripts/check_floorplan.tcl) stands in.
 
 The design is flat, so there is no flat-timing script across levels. The
 project's own checks, each seen to fail once on a damaged input, are the
 scan shift simulation, the four-state reset simulation, the gate-level BIST
 simulation (from SPI and from the pad, and with a stuck SRAM bit), the
-current-density check on both workloads, the clock report and the
-floorplan and utilization check; `make signoff` runs them after the
-sign-off command.
+current-density check on both workloads, the clock report against the
+tree's targets, and the floorplan, pad list and utilization check;
+`make signoff` runs them after the sign-off command.
 
 ## Building
 
@@ -99,11 +105,15 @@ Python 3.
 | `make check-floorplan` | the project's floorplan check on the globally placed design |
 | `make early` | `signoff run --early` on the globally placed design |
 | `make cases` | regenerates tests/cases from the reference model |
-| `make gds` | the whole flow: the flow's stages to its final database, the timing ECO stage (`flow-eco`), then the GDS with seal ring and metal fill |
+| `make gds` | the whole flow: the flow's stages to its final database, the timing ECO stage (`flow-eco`), then the GDS with the seal ring and the project's tiled fill |
 | `make signoff` | the full sign-off run, the BIST power variant and the project's own scripts |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode |
 | `make scan-sim`, `xcheck-sim`, `bist-sim` | scan shift, four-state reset and BIST simulations on the final netlist |
 | `make current-density` | supply current density on both workloads, from sign-off's IR results |
+| `make clock-report` | insertion delay and skew per clock and sink kind at each corner, on sign-off's extraction; fails when the typical corner misses the plan's targets |
+| `make drc-every` | sign-off's drc group with every deck, the kit's extra rules included (several hours) |
+| `make pads` | regenerates doc/pads.rst, the pad list, from the pad ring's table |
+| `make congestion-map` | the global route's congestion map of the channel mouths and buses, as PNGs and a table |
 | `make ci-checks` | the test command that CI runs |
 
 The test command is `make ci-checks`. CI runs `.ci/run`, which calls it: the bench, mutants and
