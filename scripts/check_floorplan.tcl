@@ -753,7 +753,16 @@ for {set k 0} {$k < 4} {incr k} {
     }
     set inst [lindex $next 0]
     if {[string match scan_out_gate_* [$inst getName]]} {
+      # Repair may buffer the gate's output on its way to the pad (r07h's
+      # ECO put wire21449 after scan_out_gate_2): follow single buffers.
       set out [[$inst findITerm X] getNet]
+      for {set hop 0} {$hop < 8 && $out ne "NULL"} {incr hop} {
+        set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || ![string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+          break
+        }
+        set out [[[[lindex $loads 0] getInst] findITerm X] getNet]
+      }
       set pad_pin [[$block findInst pad_scan_out_$k] findITerm c2p]
       set gate_mode [[$inst findITerm A] getNet]
       if {$out ne [$pad_pin getNet] || $gate_mode ne [[[$block findInst pad_test_mode] findITerm p2c] getNet]} {
