@@ -81,6 +81,12 @@ export PRE_CTS_TCL = $(BALLINA_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BALLINA_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# The tree stage repairs setup alone; hold is repaired by the ECO stage,
+# one corner at a time on the routed layout's extraction. With both
+# corners loaded, r07's tree stage chased 8,097 hold endpoints at about 90
+# iterations a minute, many of them misses that sign-off, one corner at a
+# time, does not see (record r07).
+export BALLINA_TREE_SETUP_ONLY = 1
 
 # Routing
 # The flow repairs slew, capacitance and setup after global routing
