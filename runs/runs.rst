@@ -24,6 +24,11 @@ r05     4d630b5     full sign-off     -3.827 ns      -100.2 ns     -1.975 ns    
 r05     e4f394e     ECO, flow report  -0.14 ns       -0.70 ns      -0.12 ns       0         not run    not read
 r05     8754d41     ECO, sign-off     -0.142 ns      -0.699 ns     -0.158 ns      0         not run    0.939 mm2 cells
 r06     e4f394e     ECO, flow report  -0.64 ns       -6.65 ns      -0.08 ns       0         not run    not read
+r06     e4f394e     every DRC deck    not timed      not timed     not timed      n/a       517 + 47 (*)   not read
+r07     68765a6     tree, stopped     not read       not read      -1.916 ns      n/a       n/a        0.806 mm2 cells placed
+r07h    1feab43     global route      +0.094 ns      0.0 ns        not repaired   0         n/a        not read
+r07h    1feab43     routed, sign-off  -1.597 ns      -4.5 ns       -2.623 ns      0         not run    not read
+r07h    90ec5ca     ECO, sign-off     -0.555 ns      -2.919 ns     -0.238 ns      0         521 (*)   1.880 mm2 (52.0%)
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -72,4 +77,20 @@ Notes on the rows:
   and power (71.7 mW) pass. Its verdict, FAIL, came from two pending rows
   (output hold, recovery) under which nothing failed any more; they are
   removed. runs/signoff.csv is written by that run's ``--record``.
-
+- r06's every-deck row is run r06_drc (``signoff run signoff/ballina.toml
+  --only drc -D work=flow_r06``, the kit's extra rules included) on r06's
+  GDS with the kit's filler, the first layout with the 1.8 um trace seam.
+- r07 is the 52% outline with the repair after global routing; its tree
+  stage's hold repair, both corners loaded, was stopped after some 1,800
+  iterations (its hold figure is that repair's worst, with estimated
+  wires). r07h is the same flow with the tree stage repairing setup alone
+  and hold left to the ECO stage. Its global-route row is the flow's own
+  repair on the global route's parasitics; its routed row is run r07h_base
+  (the flow's own final database, ``--only timing``), whose hold was left
+  to the ECO stage; its ECO row is run r07h, every group, the extra DRC
+  rules left out. Record r07 gives every figure.
+- (*) DRC counts leave out the 906 Pad.fR markers that sign-off does not
+  count. r06: wells 517 NW.b1, density 47, extra rule parts 1, 2, 3 and 5
+  0, parts 0 and 4 unfinished at the time of writing. r07h: wells 517
+  NW.b1, back-end 4, front-end 0; its density deck and LVS were
+  unfinished at the time of writing (record r07).

@@ -17,35 +17,36 @@ review) are in doc/. Run records are in runs/.
 
 ## Targets and results
 
-Two sign-off runs give the figures. The full run on r05's routed, sealed
-and filled GDS (`signoff run signoff/ballina.toml -D variant=base` at commit
-4d630b5) judged the flow's own final database, with every DRC deck
-finished (5.7 hours). Run r05_eco2 (`signoff run signoff/ballina.toml
---record`, every group but drc, at commit 8754d41) judged the ECO variant
-of the same layout, the default of signoff/ballina.toml. Rows that name r05
-alone are from the full run.
+The figures are from run r07h, a rebuild from synthesis of the frozen RTL
+at the 52% outline (record r07). Its ECO variant, the default of
+signoff/ballina.toml, was judged by `signoff run signoff/ballina.toml -D
+work=flow_r07h --record -j 12` at commit 90ec5ca (run r07h), every check
+but the kit's extra DRC rules; its flow's own final database by `-D
+variant=base --only timing` (run r07h_base). Figures that name r05 are from
+r05's full run (commit 4d630b5) or its ECO variant (run r05_eco2).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | ECO variant: -0.142 ns func slow, 9 endpoints, 0.699 ns in all (typical and fast pass). Flow's own database: -3.827 ns, 112 endpoints, 100.2 ns | r05_eco2, 8754d41; r05 full run, 4d630b5 |
-| Hold, every corner | at least 0 | ECO variant: -0.019 ns func fast (4 endpoints, trace unit to trace SRAM 3); output hold passes. Flow's own database: -0.671 ns func slow, -0.311 ns output hold at fast | r05_eco2; r05 full run |
-| Test modes | setup, hold and recovery at every corner | ECO variant: setup and recovery pass; hold -0.158 ns at fast, -0.055 ns at typical (adc_data inputs against clk at the pins). Flow's own database: hold -1.975 ns at slow, recovery -0.035 ns | r05_eco2; r05 full run |
-| Placed timing before routing | WNS at least -0.42 ns in func | -0.367 ns (r02, 462f359); -0.545 ns (r03, 0465afa) | r02, r03 |
+| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | ECO variant: -0.555 ns func and bist slow, 8 endpoints, 2.919 ns in all (typical and fast pass). Flow's own database: -1.597 ns, 22 endpoints, 4.5 ns (r05: -3.827 ns, 112 endpoints) | r07h, 90ec5ca; r07h_base |
+| Hold, every corner | at least 0 | ECO variant: -0.238 ns fast, -0.162 ns typical (scan_in[3] to its chain's first flop, 2 endpoints); slow passes; output hold -0.019 ns at fast (cmd_data[1], 2 of 16) | r07h |
+| Test modes | setup, hold and recovery at every corner | setup and recovery pass; hold -0.238 ns at fast (8 endpoints), -0.162 ns at typical, on the scan_in inputs | r07h |
 | Update latency | at most 899 cycles | 816 cycles (workload run) | bench, 8258cae |
-| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 | r00, 8589451 |
-| Utilization over the L | 52% | 54.4% routed (933,404 um2 of cells and 950,103 um2 of macros over 3,463,159 um2); 52% needs a 2,019 um core and a 2,779 um die, 7.72 mm2 | r05 |
-| Outline | square die, 22 slots a side | core 1,975 um, notch 658 um, die 2,735 um, pitch 95 um | r01 to r05 |
-| Power, peak workload window | | 71.6 mW summed over the instances of sign-off's power table | r05 |
-| Static IR drop, peak workload | at most 1.6% at its power (2% at 1.25 times) | 0.31% (3.7 mV) | r05 |
-| Power and IR, BIST workload | second variant (R5) | 85.7 mW, 0.318% (3.8 mV) | r05 |
-| Current density at 1.25 times the workload | at most 70% of the LEF limit | 28.8% of it at worst (Metal1 rail, peak workload); 21.9% (BIST workload) | r05 |
-| Global route | no overflow | 0 on every layer | r05 |
-| Router violations | none | 0; routing rules and shorts pass | r05 |
-| DRC | no error | 1,143 items: NW.b1 960 and M4.b 136 on the 0.18 um seam between trace SRAMs T1 and T2 (opened to 1.8 um in r06), 47 fill-density windows (no Activ or GatPoly fill; some 800 um windows under 25% metal); front-end and extra decks 0; 906 Pad.fR markers at the kit's bond pads not counted | r05 full run, 4d630b5 |
-| LVS | no error | passes every item (the macros, pads and fillers are black boxes, as the kit gives them) | r05 |
-| Clock-pin slew at typical | at most 150 ps | 385.5 ps on the cmd_div divider alone (656 ps on 84 pins in r04) | r05 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 42 of 50 caught; the eight survivors are listed under Open items | r05 |
-| Coverage | 90% of lines and branches | passes (99.8% lines, 99.4% branches on the frozen RTL, 8258cae) | r05 |
+| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 (synthesis); 51,812 cells routed | r00; r07h |
+| Utilization over the L | 52% | 52.0% routed (929,470 um2 of cells and 950,103 um2 of macros over 3,613,891 um2), floorplan check | r07h |
+| Outline | die_area_um2 7.65e6 to 7.80e6 | core 2,019 um (2,018.40 by 2,014.74 on the grid), notch 672.80 um, die 2,779 um (7.72e6 um2), pitch 97.2 um | r07h |
+| Power, peak workload window | | 69.1 mW summed over sign-off's power table | r07h |
+| Static IR drop, peak workload | at most 1.6% at its power (2% at 1.25 times) | 0.30% (3.63 mV VDD, 3.57 mV VSS) | r07h |
+| Power and IR, BIST workload | second variant (R5) | 83.7 mW; IR 0.35% on VDD, 0.32% on VSS | r07h_bist |
+| Current density at 1.25 times the workload | at most 70% of the LEF limit | 36.6% at worst (Metal1 rail, peak workload); runs/r07h_current_density.txt | r07h |
+| Global route | no overflow | 0 on every layer, before and after the repair (21 rip-up iterations) | r07h |
+| Router violations | none | 0; routing rules and shorts pass | r07h |
+| DRC | no error | Main decks of r07h: front-end 0; wells 517 NW.b1, all inside trace SRAMs T1 and T2 within 146 um of their seam (1.66 um PWell strips between NWell columns, as in r06: the 1.8 um seam did not clear them); back-end 4 (TV1.b 3, M5.b 1 where the candidate table's macro-grid straps pass its left edge by 4.46 um); 906 Pad.fR markers at the kit's bond pads not counted. The density deck had not finished when this table was written. r06_drc (every deck, kit's filler): extra rule parts 1, 2, 3 and 5 found 0, parts 0 and 4 still running; density 47 there | r07h; r06_drc |
+| LVS | no error | not finished when this table was written (r05: every item passes) | r07h |
+| Clock-pin slew at typical | at most 150 ps | passes (the divider's pin read 392 ps in r05_eco2) | r07h |
+| Clock tree (plan's targets) | clk 3.0 ns, 0.8 ns skew at typical | clk registers 1.889 to 2.557 ns, 0.668 ns skew; every clock meets its target (runs/r07h_clock_typ.txt) | r07h |
+| Antennas | none | sign-off's check passes; the kit's stricter deck on r06's GDS: worst ratio 211.2 against 200, none over 220 (runs/r06_antenna_strict.txt) | r07h; r06 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; five survivors under Open items | r07h |
+| Coverage | 90% of lines and branches | passes (99.8% lines, 99.4% branches) | r07h |
 
 The design is not signed off: every miss stands in signoff/pending with
 its figure and cause.
@@ -124,37 +125,49 @@ Build output goes to build/, which may be a link to a cache folder.
 
 ## Open items
 
-- The ECO variant of r05 misses setup by 0.142 ns at func slow, hold by
-  0.019 ns at func fast and by 0.158 ns on the adc_data inputs in the test
-  modes at fast, and keeps 221 slew and 75 capacitance misses at slow
-  (repair_design runs at the slow corner only). Its DRC has not been run:
-  the layout differs from r05's full run only in the ECO's cells and wires.
-- The ECO stage's test-mode hold rounds put buffers on paths that the
-  functional mode times too, which cost r06 0.6 ns of functional setup
-  (-0.64 ns after routing). A functional slow round after them is not
-  written yet.
-- r06 (trace SRAM seam opened, ECO stage of commit e4f394e) is routed and
-  sealed but has no sign-off run: r05's DRC took 5.7 hours.
-- Density: the kit's filler leaves Activ and GatPoly unfilled on this die,
-  and some 800 um windows stay under 25% of metal (47 items). The
-  project's own tiled fill is not written yet.
+- Setup: the ECO variant of r07h misses by 0.555 ns at func slow (8
+  endpoints, lane 0's tag pipe to its excess register). The ECO's slow
+  rounds reached +0.41 and +0.45 ns before routing, and routing its 2,507
+  changed nets took 1.4 ns of it. The flow's own database reads -1.597 ns,
+  against +0.094 ns at global route: long nets from the model setup to the
+  lane, on sg13g2_buf_1 placement buffers, route far longer than their
+  estimates. The target for the flow's own database (within 0.3 ns) is not
+  met. Next: keep weak buffers off long nets in placement repair, and
+  calibrate the flow's wire estimates against the extraction.
+- Hold: -0.238 ns at fast and -0.162 ns at typical on the scan_in[3] pad
+  input to its chain's first flop (2 endpoints in func, 8 in shift at
+  fast), and command output hold -0.019 ns at fast (cmd_data[1]). r07h
+  left hold to the ECO stage, because the tree stage's hold repair, with
+  both corners loaded, ran at 90 iterations a minute over 8,097 endpoints
+  (record r07). The slow corner passes in every mode, and test-mode
+  recovery passes.
+- Electrical: 81, 10 and 2 slew pins and 53, 30 and 6 capacitance pins at
+  slow, typical and fast (r05's ECO variant: 221 slew pins at slow). The
+  trace SRAM T1's A_DIN[43] reads 1.09 ns at typical against 0.476 ns.
+- DRC: the main decks of r07h are given above; the kit's extra rules were
+  run on r06's layout (run r06_drc, every deck) and are left out of the
+  main configuration for run time.
+- routing:top_layer stays open: the limit counts the bond pads' TopMetal2
+  ports (Sign-off, above).
+- Five of thirty drawn mutants survive. None can be seen by a test within
+  the specification: the reset values of two SRAM read registers and of the
+  coarse counter, which are loaded before any use; a tag loaded into an
+  empty pipeline slot, which nothing reads while the slot is invalid; and
+  the engine soft reset's block in test mode, which needs an SPI write that
+  the interface rules out in test mode. The bench now catches the other
+  three (BIST's two enables, with a planted SRAM cell, and a clock gate's
+  test enable).
+- No `make signoff` has yet been run from a clean checkout at one commit.
+  r07h is a rebuild from synthesis in the work tree with the flow files of
+  commit 1feab43, run with BALLINA_TREE_SETUP_ONLY=1 in the environment,
+  which flow/config.mk now sets; its seal ring and fill ran with commit
+  c837f3c's tiled fill, and its sign-off at commit 90ec5ca.
 - The die holds seven SRAM macros, not eight, because LANES = 1 was chosen at
   the first synthesis as the size nearest 32,000 cells, and each lane has one
   candidate table.
-- r05's supply feeds were redrawn on its routed database by the committed
-  feed script; a clean rebuild draws them at the floorplan (record r05).
-- No map of the channel mouths' congestion is committed: global routing
-  had no overflow and the picture script's heat map stayed empty without
-  the GUI (GUI-0066). The per-layer usage is in record r05.
-- Antennas at the SRAM pins are judged only by sign-off's own check, which
-  reads no antenna values from the macros' abstracts; the kit's stricter
-  deck was run on r04's GDS only.
-- Eight of the fifty drawn mutants survive, which the bars allow. None can be
-  seen at the ports by a test: the reset values of two SRAM read registers
-  and of the coarse counter, which are reloaded before any use; a tag loaded
-  into an empty pipeline slot; two BIST enables whose faults show only with a
-  faulty macro; the clock gate's test enable, which scan_en holds low; and
-  the engine soft reset's block in test mode, where the pad reset bypasses
-  it. They have no better test yet.
 - The design is flat, so there is no flat-timing script across levels and no
   division of the IR-drop limit.
+- The SPI constraints time spi_mosi and spi_cs_n at most 20 ns after the
+  rising edge of spi_sclk, which an SPI mode-0 host that changes data on the
+  falling edge (25 ns at 20 MHz) would not meet; the integration notes
+  state it as a requirement on the host.
