@@ -218,5 +218,5 @@ found. The back-end items lie where the candidate table's macro-grid
 straps pass its left edge by 4.46 um (pdngen's grid over the boundary),
 next to the DRC fill shapes that pdngen put there.
 
-The density deck of r07h and its LVS had not finished when this record
-was written.
+LVS passes every item, 26 of 26 (3,828 s). The density deck of r07h had
+not finished when this record was written.

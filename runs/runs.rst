@@ -92,5 +92,5 @@ Notes on the rows:
 - (*) DRC counts leave out the 906 Pad.fR markers that sign-off does not
   count. r06: wells 517 NW.b1, density 47, extra rule parts 1, 2, 3 and 5
   0, parts 0 and 4 unfinished at the time of writing. r07h: wells 517
-  NW.b1, back-end 4, front-end 0; its density deck and LVS were
+  NW.b1, back-end 4, front-end 0; LVS passes; its density deck was
   unfinished at the time of writing (record r07).

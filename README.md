@@ -41,7 +41,7 @@ r05's full run (commit 4d630b5) or its ECO variant (run r05_eco2).
 | Global route | no overflow | 0 on every layer, before and after the repair (21 rip-up iterations) | r07h |
 | Router violations | none | 0; routing rules and shorts pass | r07h |
 | DRC | no error | Main decks of r07h: front-end 0; wells 517 NW.b1, all inside trace SRAMs T1 and T2 within 146 um of their seam (1.66 um PWell strips between NWell columns, as in r06: the 1.8 um seam did not clear them); back-end 4 (TV1.b 3, M5.b 1 where the candidate table's macro-grid straps pass its left edge by 4.46 um); 906 Pad.fR markers at the kit's bond pads not counted. The density deck had not finished when this table was written. r06_drc (every deck, kit's filler): extra rule parts 1, 2, 3 and 5 found 0, parts 0 and 4 still running; density 47 there | r07h; r06_drc |
-| LVS | no error | not finished when this table was written (r05: every item passes) | r07h |
+| LVS | no error | passes every item, 26 of 26 (the macros, pads and fillers are black boxes, as the kit gives them) | r07h |
 | Clock-pin slew at typical | at most 150 ps | passes (the divider's pin read 392 ps in r05_eco2) | r07h |
 | Clock tree (plan's targets) | clk 3.0 ns, 0.8 ns skew at typical | clk registers 1.889 to 2.557 ns, 0.668 ns skew; every clock meets its target (runs/r07h_clock_typ.txt) | r07h |
 | Antennas | none | sign-off's check passes; the kit's stricter deck on r06's GDS: worst ratio 211.2 against 200, none over 220 (runs/r06_antenna_strict.txt) | r07h; r06 |
