@@ -218,5 +218,13 @@ found. The back-end items lie where the candidate table's macro-grid
 straps pass its left edge by 4.46 um (pdngen's grid over the boundary),
 next to the DRC fill shapes that pdngen put there.
 
-LVS passes every item, 26 of 26 (3,828 s). The density deck of r07h had
-not finished when this record was written.
+LVS passes every item, 26 of 26 (3,828 s). The density deck passes with
+the tiled fill (2,542 s). Sign-off counts five DRC items: the one NW.b1
+marker outside the macros, at (985.44, 2276.69) um between the candidate
+table's bottom edge and the cell row under it, and the back-end four. It
+reads the 516 NW.b1 markers inside T1 and T2 as inside the kit's black
+boxes and does not count them, nor the Pad.fR markers. The run's verdict,
+SIGNOFF FAIL, came from the rows it read at its start: the clocks row
+matched nothing and no row covered output hold. Both are corrected in
+signoff/pending since. runs/signoff.csv is written by the run's
+``--record``; the goal on die_area_um2 (7.72e6 um2) passes.

@@ -28,7 +28,7 @@ r06     e4f394e     every DRC deck    not timed      not timed     not timed    
 r07     68765a6     tree, stopped     not read       not read      -1.916 ns      n/a       n/a        0.806 mm2 cells placed
 r07h    1feab43     global route      +0.094 ns      0.0 ns        not repaired   0         n/a        not read
 r07h    1feab43     routed, sign-off  -1.597 ns      -4.5 ns       -2.623 ns      0         not run    not read
-r07h    90ec5ca     ECO, sign-off     -0.555 ns      -2.919 ns     -0.238 ns      0         521 (*)   1.880 mm2 (52.0%)
+r07h    90ec5ca     ECO, sign-off     -0.555 ns      -2.919 ns     -0.238 ns      0         5 (*)     1.880 mm2 (52.0%)
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -91,6 +91,7 @@ Notes on the rows:
   rules left out. Record r07 gives every figure.
 - (*) DRC counts leave out the 906 Pad.fR markers that sign-off does not
   count. r06: wells 517 NW.b1, density 47, extra rule parts 1, 2, 3 and 5
-  0, parts 0 and 4 unfinished at the time of writing. r07h: wells 517
-  NW.b1, back-end 4, front-end 0; LVS passes; its density deck was
-  unfinished at the time of writing (record r07).
+  0, parts 0 and 4 unfinished at the time of writing. r07h: sign-off
+  counts 5 (NW.b1 1, TV1.b 3, M5.b 1); density passes; the deck's other
+  516 NW.b1 markers lie inside T1 and T2, which sign-off reads as black
+  boxes; LVS passes (record r07).

@@ -40,7 +40,7 @@ r05's full run (commit 4d630b5) or its ECO variant (run r05_eco2).
 | Current density at 1.25 times the workload | at most 70% of the LEF limit | 36.6% at worst (Metal1 rail, peak workload); runs/r07h_current_density.txt | r07h |
 | Global route | no overflow | 0 on every layer, before and after the repair (21 rip-up iterations) | r07h |
 | Router violations | none | 0; routing rules and shorts pass | r07h |
-| DRC | no error | Main decks of r07h: front-end 0; wells 517 NW.b1, all inside trace SRAMs T1 and T2 within 146 um of their seam (1.66 um PWell strips between NWell columns, as in r06: the 1.8 um seam did not clear them); back-end 4 (TV1.b 3, M5.b 1 where the candidate table's macro-grid straps pass its left edge by 4.46 um); 906 Pad.fR markers at the kit's bond pads not counted. The density deck had not finished when this table was written. r06_drc (every deck, kit's filler): extra rule parts 1, 2, 3 and 5 found 0, parts 0 and 4 still running; density 47 there | r07h; r06_drc |
+| DRC | no error | 5 items counted by sign-off (main decks and density; the kit's extra rules left out): NW.b1 1 at (985.44, 2276.69) um, between the candidate table's bottom edge and the cell row below it; TV1.b 3 and M5.b 1 at (774, 2313) and (774, 2352) um, where the table's macro-grid straps pass its left edge by 4.46 um. Density passes with the tiled fill. Not counted: 906 Pad.fR markers at the kit's bond pads, and 516 NW.b1 markers inside trace SRAMs T1 and T2, which sign-off reads as the kit's black boxes. r06_drc (every deck, kit's filler): extra rule parts 1, 2, 3 and 5 found 0, parts 0 and 4 were still running; density 47 | r07h, 90ec5ca; r06_drc |
 | LVS | no error | passes every item, 26 of 26 (the macros, pads and fillers are black boxes, as the kit gives them) | r07h |
 | Clock-pin slew at typical | at most 150 ps | passes (the divider's pin read 392 ps in r05_eco2) | r07h |
 | Clock tree (plan's targets) | clk 3.0 ns, 0.8 ns skew at typical | clk registers 1.889 to 2.557 ns, 0.668 ns skew; every clock meets its target (runs/r07h_clock_typ.txt) | r07h |
@@ -144,9 +144,11 @@ Build output goes to build/, which may be a link to a cache folder.
 - Electrical: 81, 10 and 2 slew pins and 53, 30 and 6 capacitance pins at
   slow, typical and fast (r05's ECO variant: 221 slew pins at slow). The
   trace SRAM T1's A_DIN[43] reads 1.09 ns at typical against 0.476 ns.
-- DRC: the main decks of r07h are given above; the kit's extra rules were
-  run on r06's layout (run r06_drc, every deck) and are left out of the
-  main configuration for run time.
+- DRC: 5 items (one NW.b1 under the candidate table's bottom edge, TV1.b
+  and M5.b at its macro-grid overhang); a placement halo under the table
+  and a grid that ends at the macro's edge are the next fixes. The kit's
+  extra rules ran on r06's layout (run r06_drc) and are left out of the
+  main configuration for run time; on r07h's layout they have not run.
 - routing:top_layer stays open: the limit counts the bond pads' TopMetal2
   ports (Sign-off, above).
 - Five of thirty drawn mutants survive. None can be seen by a test within
