@@ -202,7 +202,7 @@ DRC of r07h (main decks; extra rules left out) and of r06 (every deck)
    r07h  front-end 0 (767 s); back-end 910 markers (953 s): 906 Pad.fR, not counted,
          TV1.b 3 and M5.b 1 at x 773 um, y 2,312 to 2,352 um; wells 517 NW.b1 (1,166 s)
    r06   front-end 0; back-end 906 Pad.fR only; wells 517 NW.b1; density 47;
-         extra rule parts 1, 2, 3, 5: 0 (1,233, 1,458, 1,367, 1,023 s); parts 0 and 4
+         extra rule parts 1 to 5: 0 (1,233, 1,458, 1,367, 15,809 and 1,023 s); part 0
          still running when this record was written
 
 The 517 NW.b1 markers are the same in r06 and r07h: 258 PWell strips 1.66

@@ -90,8 +90,8 @@ Notes on the rows:
   to the ECO stage; its ECO row is run r07h, every group, the extra DRC
   rules left out. Record r07 gives every figure.
 - (*) DRC counts leave out the 906 Pad.fR markers that sign-off does not
-  count. r06: wells 517 NW.b1, density 47, extra rule parts 1, 2, 3 and 5
-  0, parts 0 and 4 unfinished at the time of writing. r07h: sign-off
+  count. r06: wells 517 NW.b1, density 47, extra rule parts 1 to 5 0,
+  part 0 unfinished at the time of writing. r07h: sign-off
   counts 5 (NW.b1 1, TV1.b 3, M5.b 1); density passes; the deck's other
   516 NW.b1 markers lie inside T1 and T2, which sign-off reads as black
   boxes; LVS passes (record r07).

@@ -40,7 +40,7 @@ r05's full run (commit 4d630b5) or its ECO variant (run r05_eco2).
 | Current density at 1.25 times the workload | at most 70% of the LEF limit | 36.6% at worst (Metal1 rail, peak workload); runs/r07h_current_density.txt | r07h |
 | Global route | no overflow | 0 on every layer, before and after the repair (21 rip-up iterations) | r07h |
 | Router violations | none | 0; routing rules and shorts pass | r07h |
-| DRC | no error | 5 items counted by sign-off (main decks and density; the kit's extra rules left out): NW.b1 1 at (985.44, 2276.69) um, between the candidate table's bottom edge and the cell row below it; TV1.b 3 and M5.b 1 at (774, 2313) and (774, 2352) um, where the table's macro-grid straps pass its left edge by 4.46 um. Density passes with the tiled fill. Not counted: 906 Pad.fR markers at the kit's bond pads, and 516 NW.b1 markers inside trace SRAMs T1 and T2, which sign-off reads as the kit's black boxes. r06_drc (every deck, kit's filler): extra rule parts 1, 2, 3 and 5 found 0, parts 0 and 4 were still running; density 47 | r07h, 90ec5ca; r06_drc |
+| DRC | no error | 5 items counted by sign-off (main decks and density; the kit's extra rules left out): NW.b1 1 at (985.44, 2276.69) um, between the candidate table's bottom edge and the cell row below it; TV1.b 3 and M5.b 1 at (774, 2313) and (774, 2352) um, where the table's macro-grid straps pass its left edge by 4.46 um. Density passes with the tiled fill. Not counted: 906 Pad.fR markers at the kit's bond pads, and 516 NW.b1 markers inside trace SRAMs T1 and T2, which sign-off reads as the kit's black boxes. r06_drc (every deck, kit's filler): extra rule parts 1 to 5 found 0 (part 4, the latch-up rules LU.c, in 15,809 s), part 0 was still running; density 47 | r07h, 90ec5ca; r06_drc |
 | LVS | no error | passes every item, 26 of 26 (the macros, pads and fillers are black boxes, as the kit gives them) | r07h |
 | Clock-pin slew at typical | at most 150 ps | passes (the divider's pin read 392 ps in r05_eco2) | r07h |
 | Clock tree (plan's targets) | clk 3.0 ns, 0.8 ns skew at typical | clk registers 1.889 to 2.557 ns, 0.668 ns skew; every clock meets its target (runs/r07h_clock_typ.txt) | r07h |
