@@ -112,6 +112,12 @@ drc, took 54 minutes. The remedies:
   drew 734,537 on r06, in arrays of fill units; the density deck's time
   (about 2,100 s) is set by the design's own shapes and barely moves.
 
+Run r07h itself, every group on 12 jobs without the extra rules, took 68
+minutes (00:27 to 01:35), the drc group 4,106 s and LVS 3,828 s of it; its
+BIST power variant about 30 minutes beside it. The flow, the ECO stage,
+the fill and sign-off together come to about 4 hours; no ``make signoff``
+from a clean checkout has been timed yet.
+
 The flow's own final database (r07h_base)
 -----------------------------------------
 
