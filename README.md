@@ -9,11 +9,11 @@ for each module to the modulator. It is built in IHP SG13G2 at 120 MHz with a
 76-pad ring, an L-shaped core and seven SRAM macros, from SystemVerilog
 through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip, run r05](runs/routed.png)
+![Routed chip, run r07h](runs/routed.png)
 
 The specification (Ballina-MPC specification), the ports, registers and
 protocols (Ballina-MPC interface) and the review table (Ballina-MPC design
-review) are in doc/. Run records are in runs/.
+review) are in doc/, with the pad list (Ballina-MPC pad list) and the integration notes (Ballina-MPC integration notes). Run records are in runs/.
 
 ## Targets and results
 
@@ -57,8 +57,8 @@ the kit's SRAM models are abstract.
 ## RTL freeze
 
 The RTL is frozen at commit 8258cae (the model setup's registered
-multiplier operands), the last change that a run called for. Runs r04 and
-r05 implement it. From the freeze on, CI runs the bench, the mutants and
+multiplier operands), the last change that a run called for. Runs r04 to
+r07h implement it. From the freeze on, CI runs the bench, the mutants and
 line and branch coverage on every landing (`make ci-checks`).
 
 ## Sign-off
