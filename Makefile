@@ -4,11 +4,12 @@ SHELL   := /bin/bash
 THREADS ?= 8
 # Sign-off's groups run side by side; each tool in them takes one or two cores.
 SIGNOFF_JOBS ?= 12
+SIGNOFF_BIST_JOBS ?= 3
 SIGNOFF := signoff run signoff/ballina.toml
 
 
 .PHONY: all cases bench mutants early ci-checks ci-layout current-density current-density-fault clock-report clock-report-fault drc-every pads synth floorplan global-place place cts route gds \
-  check-floorplan image signoff views clean
+  check-floorplan image signoff signoff-full signoff-bist views clean
 
 all: gds
 
@@ -102,18 +103,25 @@ bist-sim-fault:
 	grep "^BIST FAIL" $(GATESIM_DIR)/bist_fault/sim.log
 
 # Rebuild the chip and sign it off
-# The full sign-off run comes first, so its parasitics serve the views. The
-# BIST workload is the power and IR run's second variant.
+# The full sign-off run's parasitics serve the views. The BIST workload is
+# the power and IR run's second variant, which runs beside the full run on
+# the cores that it leaves (r07h: 68 and about 30 minutes one after the
+# other).
 signoff: gds
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) || true
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/bist_power \
-	  -D power_run=test=bist -D power_from=bist_from_ns -D power_to=bist_to_ns || true
+	$(MAKE) -j2 signoff-full signoff-bist
 	$(MAKE) current-density current-density-fault
 	$(MAKE) check-floorplan ODB=$(BALLINA_FINAL)
 	$(MAKE) scan-sim xcheck-sim bist-sim
 	$(MAKE) scan-sim-fault xcheck-sim-fault bist-sim-fault
 	$(MAKE) clock-report-fault
 	$(MAKE) clock-report
+
+signoff-full:
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) || true
+
+signoff-bist:
+	$(SIGNOFF) -j $(SIGNOFF_BIST_JOBS) --only power,ir --out build/signoff/bist_power \
+	  -D power_run=test=bist -D power_from=bist_from_ns -D power_to=bist_to_ns || true
 
 # Report the clock trees on sign-off's extraction
 # The typical corner's run holds the balanced registers to the plan's
