@@ -9,7 +9,7 @@ SIGNOFF := signoff run signoff/ballina.toml
 
 
 .PHONY: all cases bench mutants early ci-checks ci-layout current-density current-density-fault clock-report clock-report-fault drc-every pads synth floorplan global-place place cts route gds \
-  check-floorplan image signoff signoff-full signoff-bist views clean
+  check-floorplan image signoff signoff-full signoff-bist power-report views clean
 
 all: gds
 
@@ -110,6 +110,7 @@ bist-sim-fault:
 signoff: gds
 	$(MAKE) -j2 signoff-full signoff-bist
 	$(MAKE) current-density current-density-fault
+	$(MAKE) power-report
 	$(MAKE) check-floorplan ODB=$(BALLINA_FINAL)
 	$(MAKE) scan-sim xcheck-sim bist-sim
 	$(MAKE) scan-sim-fault xcheck-sim-fault bist-sim-fault
@@ -147,27 +148,70 @@ clock-report-fault:
 drc-every:
 	signoff run signoff/ballina_decks.toml --only drc -j $(THREADS) --out build/signoff/decks
 
+# Sign-off's folders of the two workloads and the power report's outputs
+# POWER_RUN names the run in the report. The committed page,
+# doc/power_integrity.rst, is written with POWER_DOC and POWER_RUN set to it
+# and to the run's name.
+SIGNOFF_DIR      ?= build/signoff/ballina
+SIGNOFF_BIST_DIR ?= build/signoff/bist_power
+POWER_DIR        ?= build/power
+POWER_DOC        ?= $(POWER_DIR)/power_integrity.rst
+POWER_RUN        ?= signoff-at-$(shell git rev-parse --short HEAD)
+
 # Check supply current density on both workloads
+# Each run's output is kept for the power report and the views.
 current-density:
-	BALLINA_IR=build/signoff/ballina/ir BALLINA_ODB=$(BALLINA_FINAL) openroad -no_init -exit scripts/current_density.tcl
-	BALLINA_IR=build/signoff/bist_power/ir BALLINA_ODB=$(BALLINA_FINAL) openroad -no_init -exit scripts/current_density.tcl
+	mkdir -p $(POWER_DIR)
+	set -o pipefail; BALLINA_IR=$(SIGNOFF_DIR)/ir BALLINA_ODB=$(BALLINA_FINAL) \
+	  openroad -no_init -exit scripts/current_density.tcl | tee $(POWER_DIR)/current_density_peak.txt
+	set -o pipefail; BALLINA_IR=$(SIGNOFF_BIST_DIR)/ir BALLINA_ODB=$(BALLINA_FINAL) \
+	  openroad -no_init -exit scripts/current_density.tcl | tee $(POWER_DIR)/current_density_bist.txt
 
 # Show that the current density check fails at four times the current
 current-density-fault:
-	BALLINA_IR=build/signoff/ballina/ir BALLINA_BAD=build/faults/heavy_current tclsh tests/faults/heavy_current.tcl
+	BALLINA_IR=$(SIGNOFF_DIR)/ir BALLINA_BAD=build/faults/heavy_current tclsh tests/faults/heavy_current.tcl
 	if BALLINA_IR=build/faults/heavy_current BALLINA_ODB=$(BALLINA_FINAL) openroad -no_init -exit scripts/current_density.tcl; then \
 	  echo "current_density passed four times the current"; exit 1; fi
 
+# Write the power integrity page from both workloads' sign-off results and
+# current density outputs
+power-report:
+	python3 scripts/power_report.py --run $(POWER_RUN) --peak $(SIGNOFF_DIR) --bist $(SIGNOFF_BIST_DIR) \
+	  --peak-density $(POWER_DIR)/current_density_peak.txt --bist-density $(POWER_DIR)/current_density_bist.txt \
+	  --out $(POWER_DOC)
+
 # Write the hand-off views
-VIEWS := build/views
+# The folder is written afresh, so that MANIFEST.txt lists only this run's
+# files with their sizes and SHA-256.
+VIEWS ?= build/views
 views:
-	mkdir -p $(VIEWS)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/power/peak $(VIEWS)/power/bist $(VIEWS)/doc
 	cp $(BALLINA_SIGNED)/ballina_final.gds $(VIEWS)/ballina_chip.gds
-	cp build/signoff/ballina/parasitics/*.spef $(VIEWS)/
+	cp $(SIGNOFF_DIR)/parasitics/*.spef $(VIEWS)/
 	for corner in typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C; do \
 	  BALLINA_ODB=$(BALLINA_FINAL) BALLINA_VIEWS=$(VIEWS) BALLINA_CORNER=$$corner \
-	    openroad -no_init -exit scripts/write_views.tcl || exit 1; \
+	  BALLINA_SPEF_DIR=$(SIGNOFF_DIR)/parasitics openroad -no_init -exit scripts/write_views.tcl || exit 1; \
 	done
+	for file in VDD.voltage.csv VDD.current.csv VDD.log VSS.voltage.csv VSS.current.csv VSS.log; do \
+	  cp $(SIGNOFF_DIR)/ir/$$file $(VIEWS)/power/peak/ && cp $(SIGNOFF_BIST_DIR)/ir/$$file $(VIEWS)/power/bist/ || exit 1; \
+	done
+	cp $(POWER_DIR)/current_density_peak.txt $(POWER_DIR)/current_density_bist.txt $(VIEWS)/power/
+	cp $(POWER_DOC) doc/pads.rst $(VIEWS)/doc/
+	set -eo pipefail; \
+	  commit=$$(git rev-parse HEAD); \
+	  changes=$$(git status --porcelain --untracked-files=no); \
+	  cd $(VIEWS); \
+	  { echo "Ballina-MPC hand-off views"; \
+	    echo "commit $$commit$${changes:+ modified}"; \
+	    echo "date $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	    echo "bytes sha256 file"; \
+	    find . -type f ! -name 'MANIFEST.txt*' -printf '%P\n' | LC_ALL=C sort | while read -r file; do \
+	      size=$$(stat -c %s "$$file") && sum=$$(sha256sum "$$file") || exit 1; \
+	      echo "$$size $${sum%% *} $$file"; \
+	    done; } > MANIFEST.txt.new; \
+	  mv MANIFEST.txt.new MANIFEST.txt
+	@echo "views: wrote $(VIEWS) and its MANIFEST.txt"
 
 include flow/Makefile.inc
 

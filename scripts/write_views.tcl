@@ -1,14 +1,22 @@
 # Hand-off views
 
 # Read the final design
-# BALLINA_ODB names the final database, BALLINA_VIEWS the output folder and
-# BALLINA_CORNER the corner whose timing model this session writes. One
+# BALLINA_ODB names the final database, BALLINA_VIEWS the output folder,
+# BALLINA_CORNER the corner whose timing model this session writes and
+# BALLINA_SPEF_DIR the folder of sign-off's extracted parasitics. One
 # corner is loaded per session, because with several loaded every model
 # gets the slow corner's delays.
 set root [file normalize [file dirname [info script]]/..]
 set odb_path [file normalize $::env(BALLINA_ODB)]
 set views [file normalize $::env(BALLINA_VIEWS)]
 set corner $::env(BALLINA_CORNER)
+set spef [file normalize $::env(BALLINA_SPEF_DIR)/$corner.spef]
+foreach path [list $odb_path $spef] {
+  if {![file exists $path]} {
+    puts "write_views: FAIL $path does not exist"
+    exit 1
+  }
+}
 set corner_files {
   slow_1p08V_125C  {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
   typ_1p20V_25C    {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
@@ -27,11 +35,12 @@ read_db $odb_path
 file mkdir $views
 
 # Write the corner-free views once
-# The typical session also writes the abstract, the netlist and the
-# constraints of each mode.
+# The typical session also writes the abstract, the netlist without and
+# with supply pins, and the constraints of each mode.
 if {[string match typ* $corner]} {
   write_abstract_lef $views/ballina_chip.lef
   write_verilog $views/ballina_chip.v
+  write_verilog -include_pwr_gnd $views/ballina_chip_pg.v
   foreach {mode files} {
     func    {constraints/func.sdc constraints/functional.sdc}
     bist    {constraints/bist.sdc constraints/functional.sdc}
@@ -47,24 +56,17 @@ if {[string match typ* $corner]} {
     }
     close $out
   }
-  puts "write_views: wrote LEF, netlist and four SDC files"
+  puts "write_views: wrote LEF, both netlists and four SDC files"
 }
 
 # Write the timing model
-# The functional constraints after the tree, with parasitics extracted by
-# sign-off for this corner where they exist.
+# The functional constraints after the tree, with the parasitics that
+# sign-off extracted for this corner.
 cd $root
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_sdc constraints/functional.sdc
 set_propagated_clock [all_clocks]
-set spef $root/build/signoff/ballina/parasitics/$corner.spef
-if {[file exists $spef]} {
-  read_spef $spef
-} else {
-  puts "write_views: no extracted parasitics for $corner, estimating from placement"
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-}
+read_spef $spef
 write_timing_model -library_name ballina_chip_$corner $views/ballina_chip_$corner.lib
 puts "write_views: wrote $views/ballina_chip_$corner.lib"
