@@ -6,10 +6,15 @@
 # repair chases hold misses that sign-off, one corner at a time, does not
 # see (record r04).
 #
-# The first round only edits: it writes the nets whose pins it changed to a
-# list. The last round takes that list with its own changes and routes them
-# all once. A second detailed route over the first one's new wires stopped
-# on DRT-1010 (non-orthogonal wires) in r04.
+# An editing round only edits: it writes the nets whose pins it changed to
+# a list. A routing round takes that list with its own changes and routes
+# them all once. The stage makes two passes of editing rounds, each ended
+# by a routing round (flow/Makefile.inc): the second pass repairs on the
+# extraction of the first pass's routed wires, which its placement
+# estimates had read 1.4 ns too fast in r07h. A detailed route over an
+# earlier route's new wires stopped on DRT-1010 (non-orthogonal wires) in
+# r04; route_changed below removes the wires that the router names and
+# routes again.
 #
 # Environment:
 #   BALLINA_ODB      database read, routed by the flow
@@ -28,6 +33,8 @@
 #   BALLINA_REPORT_ONLY  set to report the corner's timing and stop
 #   BALLINA_SETUP_ONLY   set for a slow round that repairs slew,
 #                    capacitance and setup but leaves hold alone
+#   BALLINA_SKIP_ANTENNA set for a routing round that a later routing round
+#                    follows: antennas are left to that round
 #   HOLD_SLACK_MARGIN, FILL_CELLS, FASTROUTE_TCL, RCX_RULES as in the flow
 #
 # Only new and resized cells move. A net whose pins change or move loses
@@ -196,6 +203,78 @@ proc mend_hold {margin} {
   utl::info FLW 970 "Mended hold with $mended delay cells."
 }
 
+# Buffer the slew and capacitance misses that repair_design leaves
+# repair_design buffers a net along the straight line between its pins,
+# while a routed net that meets a macro goes round it. In r07h the slow
+# round's repair_design, on the routed extraction, left 95 of 103 slew
+# misses, among them a22oi_1 cells in the channel above trace SRAMs T0 and
+# T1 that drive nand gates in the channel below T2 and T3 over 0.3 pF of
+# wire round the pair (3.9 ns against 2.5). Each net with a miss gets a
+# strong buffer beside its driver, which then drives only that buffer; a
+# miss at an SRAM pin, whose limit is 0.6 ns at the slow corner, gets a
+# buffer beside the pin instead. Clock nets and the bond pads' nets are
+# left alone.
+proc clamp_to_core {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x, [$core xMin] + 5000), [$core xMax] - 5000)}]
+  set y [expr {min(max($y, [$core yMin] + 5000), [$core yMax] - 5000)}]
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+proc mend_slew {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set text [sta::redirect_string_end]
+  set nets {}
+  set macro_pins {}
+  set skipped 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      incr skipped
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+      incr skipped
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [$iterm isInputSignal]} {
+      dict set macro_pins $name $iterm
+    } else {
+      dict set nets [$net getName] $net
+    }
+  }
+  set buffered 0
+  dict for {name net} $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [string match "clkbuf*" [[$driver getInst] getName]]} {
+      incr skipped
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $name] \
+      -location [clamp_to_core $x $y] -buffer_name slew_mend -net_name slew_mend_net
+    incr buffered
+  }
+  dict for {name iterm} $macro_pins {
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin $name]] \
+      -location [clamp_to_core $x $y] -buffer_name slew_mend -net_name slew_mend_net
+    incr buffered
+  }
+  utl::info FLW 971 "Mended slew and capacitance with $buffered buffers ($skipped reported pins left alone)."
+}
+
 # Remember every net's pins
 set block [ord::get_db_block]
 proc net_pins {net} {
@@ -220,6 +299,7 @@ foreach inst [$block getInsts] {
 }
 if {$corner eq "slow"} {
   repair_design
+  mend_slew
   repair_timing -setup -setup_margin $::env(BALLINA_SETUP_MARGIN)
 }
 if {![info exists ::env(BALLINA_SETUP_ONLY)]} {
@@ -407,7 +487,11 @@ if {[info exists ::env(BALLINA_ROUTE_PROBE)]} {
 # Repair antennas on the new wires, as the flow's routing stage does
 # r04's first ECO left five hold buffer inputs on Metal2 at ratios of 248
 # to 286, against 200.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# A routing round that a later one follows leaves them to it
+# (BALLINA_SKIP_ANTENNA): the last routing round checks every net, and each
+# repair costs a detailed route of its own (16 minutes in r07h).
+set antenna_rounds [expr {[info exists ::env(BALLINA_SKIP_ANTENNA)] ? 0 : 3}]
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
   route_changed $::env(BALLINA_ECO).drc.rpt
 }
