@@ -556,7 +556,17 @@ as sign-off scales its corners:
    3 sit on paths that the functional mode times too, and cost r06 0.6 ns
    of functional setup. Edits only.
 5. Fast corner, functional mode: hold; then every net changed by any round
-   is routed once.
+   is routed once. Antennas are left to round 7.
+6. Slow corner, functional mode, on the extraction of round 5's routed
+   layout: slew, capacitance and setup with the same margin, hold left
+   alone. Edits only. The nets that rounds 1 to 5 changed were estimated
+   from placement while they were repaired, and came out longer once
+   routed: in r07h, setup read +0.45 ns before round 5's route and -0.92 ns
+   after it, and in trial r07h_eco2p (this pass on r07h) the changed nets' extracted wire
+   capacitance was 2.4 times their estimate in sum, against 1.2 times on a
+   sample of other nets.
+7. Fast corner, functional mode: hold; then the nets of round 6 are routed,
+   and antennas are repaired on every net.
 
 Every hold repair keeps a 0.1 ns margin: with 0.05 ns, run r05_eco2 found
 -0.019 ns at sign-off's fast corner where the ECO had seen none. Each round
@@ -567,7 +577,14 @@ starts, so that it gives each of them guides, removes their wires, routes
 them (incremental global route, then detailed route), repairs antennas and
 puts the fill cells back. Hold misses that the repair leaves get delay cells
 (``sg13g2_dlygate4sd3_1``) in front of their endpoint, up to four, where the
-endpoint's setup slack is at least 1.5 ns. The result is the fill stage of
+endpoint's setup slack is at least 1.5 ns. Slew and capacitance misses that
+``repair_design`` leaves get a strong buffer (``sg13g2_buf_8``) beside the
+net's driver, or one (``sg13g2_buf_4``) beside an SRAM input pin whose limit
+is missed: ``repair_design`` buffers a net along the straight line between
+its pins, while a routed net that meets a macro goes round it. In r07h it
+left 95 of 103 slew misses on the routed extraction, among them nets from
+the channel above trace SRAMs T0 and T1 to the channel below T2 and T3,
+0.3 pF of wire round the pair on an ``sg13g2_a22oi_1``. The result is the fill stage of
 the flow variant ``eco``, whose final report, netlist and GDS the flow then
 writes; sign-off judges that variant.
 

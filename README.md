@@ -108,7 +108,8 @@ Python 3.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make gds` | the whole flow: the flow's stages to its final database, the timing ECO stage (`flow-eco`), then the GDS with the seal ring and the project's tiled fill |
 | `make signoff` | the full sign-off run, the BIST power variant and the project's own scripts |
-| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode |
+| `make views` | the hand-off views in build/views: the GDS with seal ring and fill, LEF, Liberty per corner, the netlist with and without supply pins, SPEF per corner, SDC per mode, both workloads' IR and current reports, the power integrity page and the pad list, with a MANIFEST.txt that names the commit |
+| `make power-report` | the power integrity page (workload windows and power, static drop per rail, current density per layer and via) from both workloads' sign-off results |
 | `make scan-sim`, `xcheck-sim`, `bist-sim` | scan shift, four-state reset and BIST simulations on the final netlist |
 | `make current-density` | supply current density on both workloads, from sign-off's IR results |
 | `make clock-report` | insertion delay and skew per clock and sink kind at each corner, on sign-off's extraction; fails when the typical corner misses the plan's targets |
