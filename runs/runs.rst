@@ -29,6 +29,8 @@ r07     68765a6     tree, stopped     not read       not read      -1.916 ns    
 r07h    1feab43     global route      +0.094 ns      0.0 ns        not repaired   0         n/a        not read
 r07h    1feab43     routed, sign-off  -1.597 ns      -4.5 ns       -2.623 ns      0         not run    not read
 r07h    90ec5ca     ECO, sign-off     -0.555 ns      -2.919 ns     -0.238 ns      0         5 (*)     1.880 mm2 (52.0%)
+r07h    1acafe5     ECO 2nd pass      -0.38 ns       -1.30 ns      +0.09 ns       0         not run    not read
+r07h    trial       ECO 2nd, scaled   -1.78 ns       -2.33 ns      -0.28 ns       0         not run    not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -95,3 +97,18 @@ Notes on the rows:
   counts 5 (NW.b1 1, TV1.b 3, M5.b 1); density passes; the deck's other
   516 NW.b1 markers lie inside T1 and T2, which sign-off reads as black
   boxes; LVS passes (record r07).
+- The two r07h ECO second-pass rows are trials on r07h's ECO database
+  (its round 5 output), ECO reports on the ECO's own extraction, not
+  sign-off figures: setup at func slow after the pass's route, hold at
+  func fast after it. Trial r07h_eco2p is the second pass that commit
+  1acafe5 adds (slew and capacitance mend, setup with 0.4 ns of margin,
+  fast hold, one route of 318 nets): setup -0.92 to -0.38 ns (one endpoint
+  below zero, the BIST controller's fail[2], on an sg13g2_buf_1 net that the
+  route made 0.356 pF from 0.243), fast hold -0.23 to +0.09 ns, the ECO's
+  slew count 103 to 25. Trial r07h_eco2s repeated it with every estimated
+  signal wire's resistance and capacitance scaled by 2.4, the ratio of the
+  changed nets' extracted to estimated wire capacitance in r07h_eco2p: its
+  repair ended at -0.76 ns on the scaled estimates, changed 370 nets where
+  r07h_eco2p changed 231, and the routed result was worse (setup -1.78 ns,
+  fast hold -0.28 ns). The scaling is not taken into the flow.
+
