@@ -764,7 +764,22 @@ for {set k 0} {$k < 4} {incr k} {
         set out [[[[lindex $loads 0] getInst] findITerm X] getNet]
       }
       set pad_pin [[$block findInst pad_scan_out_$k] findITerm c2p]
+      # Repair may also buffer the test_mode pad's output on its way to the
+      # gate (r08's ECO put slew_mend buffers after pad_test_mode/p2c):
+      # follow single buffers back from the gate's A pin.
       set gate_mode [[$inst findITerm A] getNet]
+      for {set hop 0} {$hop < 8 && $gate_mode ne "NULL"} {incr hop} {
+        set driver ""
+        foreach iterm [$gate_mode getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+          break
+        }
+        set gate_mode [[$driver findITerm A] getNet]
+      }
       if {$out ne [$pad_pin getNet] || $gate_mode ne [[[$block findInst pad_test_mode] findITerm p2c] getNet]} {
         lappend chain_errors "chain $k ends at [$inst getName], not gated by test_mode into scan_out\[$k\]"
       }
