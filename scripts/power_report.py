@@ -673,6 +673,19 @@ def write_document(args, outline, workloads, densities):
                                       for workload in workloads])
     out += table(["instance", "macro", "peak", "BIST"], rows)
     out.append("")
+    # Macros that draw under 1% of their BIST power in the peak window are
+    # idle there, and the peak window then misses part of the workload that
+    # the requirements name (every macro busy, the trace read back).
+    idle = [name for name in names
+            if name in peak["power"]["macros"] and name in bist["power"]["macros"]
+            and peak["power"]["macros"][name][1] < 0.01 * bist["power"]["macros"][name][1]]
+    if idle:
+        out += paragraph(
+            f"In the peak window {len(idle)} of the {len(names)} macros draw less than 1% of their BIST power "
+            f"({', '.join(idle)}): they are idle there, so the window does not hold every macro busy with the trace "
+            "read back, as the requirements' peak workload does. The BIST workload, in which every macro runs, "
+            "bounds the macros' share of the current.")
+        out.append("")
 
     # Sources
     out += section("Inputs")
