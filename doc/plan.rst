@@ -556,7 +556,7 @@ as sign-off scales its corners:
    3 sit on paths that the functional mode times too, and cost r06 0.6 ns
    of functional setup. Edits only.
 5. Fast corner, functional mode: hold; then every net changed by any round
-   is routed once. Antennas are left to round 7.
+   is routed once. Antennas are left to round 8.
 6. Slow corner, functional mode, on the extraction of round 5's routed
    layout: slew, capacitance and setup with the same margin, hold left
    alone. Edits only. The nets that rounds 1 to 5 changed were estimated
@@ -565,8 +565,12 @@ as sign-off scales its corners:
    after it, and in trial r07h_eco2p (this pass on r07h) the changed nets' extracted wire
    capacitance was 2.4 times their estimate in sum, against 1.2 times on a
    sample of other nets.
-7. Fast corner, functional mode: hold; then the nets of round 6 are routed,
-   and antennas are repaired on every net.
+7. Fast corner, shift mode: hold. Edits only. r08's second pass had no
+   such round and missed shift and capture hold at fast by 0.159 ns on the
+   adc_data inputs (record r08); the round was added after r08 and has not
+   yet run in a full build.
+8. Fast corner, functional mode: hold; then the nets of rounds 6 and 7 are
+   routed, and antennas are repaired on every net.
 
 Every hold repair keeps a 0.1 ns margin: with 0.05 ns, run r05_eco2 found
 -0.019 ns at sign-off's fast corner where the ECO had seen none. Each round
