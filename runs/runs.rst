@@ -31,6 +31,8 @@ r07h    1feab43     routed, sign-off  -1.597 ns      -4.5 ns       -2.623 ns    
 r07h    90ec5ca     ECO, sign-off     -0.555 ns      -2.919 ns     -0.238 ns      0         5 (*)     1.880 mm2 (52.0%)
 r07h    1acafe5     ECO 2nd pass      -0.38 ns       -1.30 ns      +0.09 ns       0         not run    not read
 r07h    trial       ECO 2nd, scaled   -1.78 ns       -2.33 ns      -0.28 ns       0         not run    not read
+r08     f1b83e4     global route      +0.093 ns      0.0 ns        not repaired   0         n/a        not read
+r08     1acafe5     ECO, sign-off     +0.261 ns      0.0 ns        -0.159 ns      0         0 (*)      1.898 mm2 (52.5%)
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -111,4 +113,13 @@ Notes on the rows:
   repair ended at -0.76 ns on the scaled estimates, changed 370 nets where
   r07h_eco2p changed 231, and the routed result was worse (setup -1.78 ns,
   fast hold -0.28 ns). The scaling is not taken into the flow.
+- r08 is one ``make signoff`` in a fresh clone (record r08), made at commit
+  f1b83e4 and fast-forwarded to 1acafe5 before its ECO stage; the flow
+  files of every stage before the ECO are the same in both. Its global
+  route row is the flow's own repair after global routing; its sign-off
+  row is run r08 on the ECO variant, every group but the kit's extra DRC
+  rules: setup passes in every mode and corner, func and bist hold pass,
+  and the hold figure is shift and capture at fast (adc_data inputs). (*)
+  DRC: sign-off counts 0; the 906 Pad.fR and the 516 NW.b1 markers inside
+  T1 and T2 are not counted.
 
