@@ -562,9 +562,11 @@ as sign-off scales its corners:
    alone. Edits only. The nets that rounds 1 to 5 changed were estimated
    from placement while they were repaired, and came out longer once
    routed: in r07h, setup read +0.45 ns before round 5's route and -0.92 ns
-   after it, and in trial r07h_eco2p (this pass on r07h) the changed nets' extracted wire
-   capacitance was 2.4 times their estimate in sum, against 1.2 times on a
-   sample of other nets.
+   after it, and in trial r07h_eco2p (this pass on r07h) the changed
+   nets' extracted wire capacitance was 2.4 times their estimate in sum,
+   against 1.2 times on a sample of other nets. In r08 the ECO's report
+   read -1.46 ns after round 5's route, and sign-off found +0.261 ns after
+   this pass's route.
 7. Fast corner, shift mode: hold. Edits only. r08's second pass had no
    such round and missed shift and capture hold at fast by 0.159 ns on the
    adc_data inputs (record r08); the round was added after r08 and has not
