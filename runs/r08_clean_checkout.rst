@@ -106,7 +106,11 @@ setup and output-hold rows likewise; record failed because
 runs/signoff.csv held r07h's figures. signoff/pending was corrected after
 the run. Run r08_record (``signoff run signoff/ballina.toml -D
 work=flow_r08 --record -j 12``, on the same layout, with the corrected
-rows) wrote runs/signoff.csv; RECORD_VERDICT
+rows) wrote runs/signoff.csv; its verdict was SIGNOFF OPEN: 25 groups passed,
+and routing, slack, clocks and electrical are open only under those
+rows (drc 3,091 s, lvs 2,652 s, while CI ran beside it). The release run
+(``--release``), which sign-off will not combine with ``--record``, was
+not made.
 
 The hold misses are the adc_data inputs to the ADC receiver's input flops
 in the test modes, where the ADC clock is clk through the ADC clock mux:

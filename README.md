@@ -9,7 +9,7 @@ for each module to the modulator. It is built in IHP SG13G2 at 120 MHz with a
 76-pad ring, an L-shaped core and seven SRAM macros, from SystemVerilog
 through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip, run r07h](runs/routed.png)
+![Routed chip, run r08](runs/routed.png)
 
 The specification (Ballina-MPC specification), the ports, registers and
 protocols (Ballina-MPC interface) and the review table (Ballina-MPC design
@@ -17,39 +17,52 @@ review) are in doc/, with the pad list (Ballina-MPC pad list) and the integratio
 
 ## Targets and results
 
-The figures are from run r07h, a rebuild from synthesis of the frozen RTL
-at the 52% outline (record r07). Its ECO variant, the default of
-signoff/ballina.toml, was judged by `signoff run signoff/ballina.toml -D
-work=flow_r07h --record -j 12` at commit 90ec5ca (run r07h), every check
-but the kit's extra DRC rules; its flow's own final database by `-D
-variant=base --only timing` (run r07h_base). Figures that name r05 are from
-r05's full run (commit 4d630b5) or its ECO variant (run r05_eco2).
+The figures are from run r08: one `make signoff` in a fresh clone with an
+empty build folder (record r08). The clone was made at commit f1b83e4 and
+fast-forwarded to commit 1acafe5 before its ECO stage; both commits hold
+the same RTL, constraints and flow files for every stage up to the flow's
+own final database, and 1acafe5 adds the ECO stage's second pass. Sign-off
+judged the ECO variant with every check but the kit's extra DRC rules.
+Figures that name r07h are from the run before (record r07).
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | ECO variant: -0.555 ns func and bist slow, 8 endpoints, 2.919 ns in all (typical and fast pass). Flow's own database: -1.597 ns, 22 endpoints, 4.5 ns (r05: -3.827 ns, 112 endpoints) | r07h, 90ec5ca; r07h_base |
-| Hold, every corner | at least 0 | ECO variant: -0.238 ns fast, -0.162 ns typical (scan_in[3] to its chain's first flop, 2 endpoints); slow passes; output hold -0.019 ns at fast (cmd_data[1], 2 of 16) | r07h |
-| Test modes | setup, hold and recovery at every corner | setup and recovery pass; hold -0.238 ns at fast (8 endpoints), -0.162 ns at typical, on the scan_in inputs | r07h |
-| Update latency | at most 899 cycles | 816 cycles (workload run) | bench, 8258cae |
-| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 (synthesis); 51,812 cells routed | r00; r07h |
-| Utilization over the L | 52% | 52.0% routed (929,470 um2 of cells and 950,103 um2 of macros over 3,613,891 um2), floorplan check | r07h |
-| Outline | die_area_um2 7.65e6 to 7.80e6 | core 2,019 um (2,018.40 by 2,014.74 on the grid), notch 672.80 um, die 2,779 um (7.72e6 um2), pitch 97.2 um | r07h |
-| Power, peak workload window | | 69.1 mW summed over sign-off's power table | r07h |
-| Static IR drop, peak workload | at most 1.6% at its power (2% at 1.25 times) | 0.30% (3.63 mV VDD, 3.57 mV VSS) | r07h |
-| Power and IR, BIST workload | second variant (R5) | 83.7 mW; IR 0.35% on VDD, 0.32% on VSS | r07h_bist |
-| Current density at 1.25 times the workload | at most 70% of the LEF limit | 36.6% at worst (Metal1 rail, peak workload); runs/r07h_current_density.txt | r07h |
-| Global route | no overflow | 0 on every layer, before and after the repair (21 rip-up iterations) | r07h |
-| Router violations | none | 0; routing rules and shorts pass | r07h |
-| DRC | no error | 5 items counted by sign-off (main decks and density; the kit's extra rules left out): NW.b1 1 at (985.44, 2276.69) um, between the candidate table's bottom edge and the cell row below it; TV1.b 3 and M5.b 1 at (774, 2313) and (774, 2352) um, where the table's macro-grid straps pass its left edge by 4.46 um. Density passes with the tiled fill. Not counted: 906 Pad.fR markers at the kit's bond pads, and 516 NW.b1 markers inside trace SRAMs T1 and T2, which sign-off reads as the kit's black boxes. r06_drc (every deck, kit's filler): extra rule parts 1 to 5 found 0 (part 4, the latch-up rules LU.c, in 15,809 s), part 0 was still running; density 47 | r07h, 90ec5ca; r06_drc |
-| LVS | no error | passes every item, 26 of 26 (the macros, pads and fillers are black boxes, as the kit gives them) | r07h |
-| Clock-pin slew at typical | at most 150 ps | passes (the divider's pin read 392 ps in r05_eco2) | r07h |
-| Clock tree (plan's targets) | clk 3.0 ns, 0.8 ns skew at typical | clk registers 1.889 to 2.557 ns, 0.668 ns skew; every clock meets its target (runs/r07h_clock_typ.txt) | r07h |
-| Antennas | none | sign-off's check passes; the kit's stricter deck on r06's GDS: worst ratio 211.2 against 200, none over 220 (runs/r06_antenna_strict.txt) | r07h; r06 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; five survivors under Open items | r07h |
-| Coverage | 90% of lines and branches | passes (99.8% lines, 99.4% branches) | r07h |
+**The design is not signed off.** Run r08 ended SIGNOFF FAIL. Setup, DRC
+(0 items), LVS, IR, power, antennas and the clock targets pass; three
+misses remain open, each in signoff/pending and under Open items: hold in
+the test modes at fast (-0.159 ns, 7 endpoints) and typical (-0.010 ns,
+1), one capacitance pin (332.1 fF against 300), and one clock leaf's slew
+at typical (177.4 ps against 150). routing:top_layer stays open as a
+limit that misstates the requirements (Sign-off, below).
+Run r08_record (`signoff run signoff/ballina.toml -D work=flow_r08
+--record -j 12`, the same layout, with signoff/pending corrected after
+r08) ended SIGNOFF OPEN: 25 groups passed, and routing, slack, clocks and
+electrical are open only under those pending rows. It wrote
+runs/signoff.csv.
 
-The design is not signed off: every miss stands in signoff/pending with
-its figure and cause.
+| Target | Specification | Measured (r08 unless named) |
+|---|---|---|
+| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | passes in every mode and corner: +0.261 ns at func and bist slow, +1.556 ns at shift and capture slow (r07h: -0.555 ns) |
+| Hold, every corner | at least 0 | func and bist pass at every corner (+0.043 ns at fast); shift and capture miss at fast by 0.159 ns (7 endpoints, adc_data inputs) and at typical by 0.010 ns (1); slow passes |
+| Output hold | at least 0 | passes (r07h: -0.019 ns at fast) |
+| Recovery and removal | at least 0 | pass |
+| Update latency | at most 899 cycles | 816 cycles (workload run of the bench, commit 8258cae) |
+| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 (synthesis, r00); 52,482 cells placed and routed (r08) |
+| Utilization over the L | 52% | 52.5% routed (947,819 um2 of cells and 950,103 um2 of macros over 3,613,891 um2), floorplan check, 45 of 45 |
+| Outline | die_area_um2 7.65e6 to 7.80e6 | core 2,019 um, notch 672.80 um, die 2,779 um (7.72e6 um2), pad pitch 97.2 um |
+| Power, peak workload window | | 73.6 mW summed over sign-off's power table (macros 3.1 mW, pads 4.5 mW); the trace and model SRAMs are idle in this window (doc/power_integrity.rst) |
+| Static IR drop, peak workload | at most 2% at 1.25 times its power | 0.34% VDD (4.05 mV), 0.33% VSS at its power; 0.42% and 0.41% at 1.25 times (doc/power_integrity.rst) |
+| Power and IR, BIST workload | second variant | 84.6 mW; 0.35% VDD, 0.32% VSS at its power |
+| Current density at 1.25 times the workload | at most 70% of the LEF limit | 46.1% at worst (Metal1 rail, VSS, peak workload); 40.3% on the BIST workload (doc/power_integrity.rst) |
+| Global route | no overflow | 0 on every layer |
+| Router violations | none | 0 |
+| Electrical | no slew, capacitance or fanout miss | no slew or fanout miss at any corner (r07h: 81 / 10 / 2 slew pins); capacitance misses on 1 pin at slow (332.1 fF against 300) and typical (301.1 fF) |
+| Clock-pin slew at typical | at most 150 ps | 2 of 7,128 pins over: 177.4 ps on one sample-store leaf net beside trace SRAM T1 (r07h passed) |
+| Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 2.020 to 2.651 ns, 0.631 ns skew (runs/r08_clock_typ.txt) |
+| DRC | no error | 0 items counted by sign-off (main decks and density; the kit's extra rules left out). Not counted: 906 Pad.fR markers where the kit's bond pads meet their I/O cells, and 516 NW.b1 markers inside trace SRAMs T1 and T2, which sign-off reads as the kit's black boxes (r07h: 5 items) |
+| LVS | no error | passes every item, 26 of 26 (the macros, pads and fillers are black boxes, as the kit gives them) |
+| Antennas | none | sign-off's check passes |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic (five survivors under Open items) |
+| Coverage | 90% of lines and branches | passes (99.8% of lines, 99.4% of branches) |
+| make signoff wall time | at most 5 hours | about 4 h 35 min: 4:23:53 until the floorplan check stopped it on a limit of the check's own (since fixed), and about 11 minutes for the steps after it, run by hand (record r08) |
 
 Figures that rest on the SRAM macros' Liberty views are estimates, since
 the kit's SRAM models are abstract.
@@ -126,45 +139,52 @@ Build output goes to build/, which may be a link to a cache folder.
 
 ## Open items
 
-- Setup: the ECO variant of r07h misses by 0.555 ns at func slow (8
-  endpoints, lane 0's tag pipe to its excess register). The ECO's slow
-  rounds reached +0.41 and +0.45 ns before routing, and routing its 2,507
-  changed nets took 1.4 ns of it. The flow's own database reads -1.597 ns,
-  against +0.094 ns at global route: long nets from the model setup to the
-  lane, on sg13g2_buf_1 placement buffers, route far longer than their
-  estimates. The target for the flow's own database (within 0.3 ns) is not
-  met. Next: keep weak buffers off long nets in placement repair, and
-  calibrate the flow's wire estimates against the extraction.
-- Hold: -0.238 ns at fast and -0.162 ns at typical on the scan_in[3] pad
-  input to its chain's first flop (2 endpoints in func, 8 in shift at
-  fast), and command output hold -0.019 ns at fast (cmd_data[1]). r07h
-  left hold to the ECO stage, because the tree stage's hold repair, with
-  both corners loaded, ran at 90 iterations a minute over 8,097 endpoints
-  (record r07). The slow corner passes in every mode, and test-mode
-  recovery passes.
-- Electrical: 81, 10 and 2 slew pins and 53, 30 and 6 capacitance pins at
-  slow, typical and fast (r05's ECO variant: 221 slew pins at slow). The
-  trace SRAM T1's A_DIN[43] reads 1.09 ns at typical against 0.476 ns.
-- DRC: 5 items (one NW.b1 under the candidate table's bottom edge, TV1.b
-  and M5.b at its macro-grid overhang); a placement halo under the table
-  and a grid that ends at the macro's edge are the next fixes. The kit's
-  extra rules ran on r06's layout (run r06_drc) and are left out of the
-  main configuration for run time; on r07h's layout they have not run.
+Each stands in signoff/pending with its figure and cause (run r08).
+
+- Hold in shift and capture at fast, -0.159 ns (7 endpoints), and at
+  typical, -0.010 ns (1): the adc_data inputs to the ADC receiver's input
+  flops. In the test modes the ADC clock is clk through the ADC clock mux,
+  1.85 ns of latency at fast, so each input needs about 1.8 ns of delay;
+  the ECO's first pass gave it five delay cells, and its second pass
+  repairs hold in the functional mode only. Next: a fast shift-mode hold
+  round in the second pass.
+- Capacitance: one pin, fanout21119/X (sg13g2_buf_1), 332.1 fF at slow and
+  301.1 fF at typical against 300. 13 of its net's 22 pins are antenna
+  diodes that the ECO's last routing round added after its last
+  capacitance repair. Next: repair the drivers of nets that get diodes, or
+  repair antennas at the global route of each routing round.
+- Clock-pin slew at typical: 177.4 ps against 150 on two flops of one
+  sample-store leaf net beside trace SRAM T1; the ECO stage leaves clock
+  nets alone.
+- The kit's extra DRC rules have not run on r08's layout: they are left out
+  of the main configuration for run time (their first part alone ran
+  19,361 s on r05), and `make drc-every` runs them. On r06's layout (run
+  r06_drc) parts 1 to 5 found 0 and part 0 did not finish.
 - routing:top_layer stays open: the limit counts the bond pads' TopMetal2
   ports (Sign-off, above).
+- The flow's own final database misses setup by 1.89 ns on the ECO's
+  extraction (the ECO stage closes it); the target for it (within 0.3 ns)
+  is not met. Nets that repair touches are estimated from placement, and
+  long nets that go round a macro come out much longer when routed: in
+  trial r07h_eco2p the changed nets' extracted wire capacitance was 2.4
+  times their estimate. Scaling the estimates by that ratio made the
+  ECO's result worse (trial r07h_eco2s).
+- The peak workload's power window covers the lane's run; in it the
+  candidate table draws almost all of the macro power and the trace SRAMs
+  are idle, so the trace read-back that the requirements name for the peak
+  workload is not in the window. The BIST workload, with every macro busy,
+  draws more (84.6 mW) and its drop is 0.35%.
+- The release run (`signoff run signoff/ballina.toml --release`) was not
+  made this time: r08's sign-off ended with open items, and a second full
+  run did not fit the session.
+- The BIST gate-level simulation runs on Verilator, which takes no SDF; no
+  slow- or fast-corner run with the final SDF was made.
 - Five of thirty drawn mutants survive. None can be seen by a test within
   the specification: the reset values of two SRAM read registers and of the
   coarse counter, which are loaded before any use; a tag loaded into an
   empty pipeline slot, which nothing reads while the slot is invalid; and
   the engine soft reset's block in test mode, which needs an SPI write that
-  the interface rules out in test mode. The bench now catches the other
-  three (BIST's two enables, with a planted SRAM cell, and a clock gate's
-  test enable).
-- No `make signoff` has yet been run from a clean checkout at one commit.
-  r07h is a rebuild from synthesis in the work tree with the flow files of
-  commit 1feab43, run with BALLINA_TREE_SETUP_ONLY=1 in the environment,
-  which flow/config.mk now sets; its seal ring and fill ran with commit
-  c837f3c's tiled fill, and its sign-off at commit 90ec5ca.
+  the interface rules out in test mode.
 - The die holds seven SRAM macros, not eight, because LANES = 1 was chosen at
   the first synthesis as the size nearest 32,000 cells, and each lane has one
   candidate table.
