@@ -122,4 +122,7 @@ Notes on the rows:
   and the hold figure is shift and capture at fast (adc_data inputs). (*)
   DRC: sign-off counts 0; the 906 Pad.fR and the 516 NW.b1 markers inside
   T1 and T2 are not counted.
+- Run r08_record is sign-off again on r08's layout with the corrected
+  pending rows and ``--record`` (SIGNOFF OPEN, 25 groups pass, the open
+  ones only under pending rows); runs/signoff.csv is its record.
 
