@@ -71,7 +71,7 @@ the kit's SRAM models are abstract.
 
 The RTL is frozen at commit 8258cae (the model setup's registered
 multiplier operands), the last change that a run called for. Runs r04 to
-r07h implement it. From the freeze on, CI runs the bench, the mutants and
+r08 implement it. From the freeze on, CI runs the bench, the mutants and
 line and branch coverage on every landing (`make ci-checks`).
 
 ## Sign-off
