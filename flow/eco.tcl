@@ -35,6 +35,10 @@
 #                    capacitance and setup but leaves hold alone
 #   BALLINA_SKIP_ANTENNA set for a routing round that a later routing round
 #                    follows: antennas are left to that round
+#   BALLINA_CAP_MARGIN   capacitance margin of the slow round's repair_design,
+#                    in percent of each pin's limit (default 0)
+#   BALLINA_CLOCK_SLEW   a slow round buffers register clock pins whose slew
+#                    at the slow corner exceeds this, in ns (default: none)
 #   HOLD_SLACK_MARGIN, FILL_CELLS, FASTROUTE_TCL, RCX_RULES as in the flow
 #
 # Only new and resized cells move. A net whose pins change or move loses
@@ -275,6 +279,49 @@ proc mend_slew {} {
   utl::info FLW 971 "Mended slew and capacitance with $buffered buffers ($skipped reported pins left alone)."
 }
 
+# Buffer the clock pins whose leaf wire is too slow
+# r08's leaf clknet_2_0_0_u_core.u_sample_store.g_fill[6].u_v2_gate.gated_clk
+# ran from an sg13g2_buf_16 in the channel between trace SRAMs T0 and T1 to
+# four flops over 186 fF of routed wire: two of them saw 177 ps of slew at
+# the typical corner, against sign-off's 150 ps, and 218 ps at the slow one,
+# while no other clock pin of 7,225 saw more than 139 ps at typical. Slews
+# at the slow corner were 1.23 times those at typical there. Each leaf net
+# whose clock pins exceed the limit at the slow corner gets an sg13g2_buf_8
+# at the centre of those pins, which then drives only them; the round's
+# setup repair and the later hold rounds see the added latency.
+proc mend_clock_slew {limit} {
+  set groups {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    puts "eco: clock pin [get_full_name $pin] has [format %.3f $slew] ns of slew on [$net getName]"
+    dict lappend groups [$net getName] $pin
+  }
+  set buffered 0
+  dict for {name pins} $groups {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [clamp_to_core $x $y] \
+      -buffer_name clock_slew_mend -net_name clock_slew_mend_net
+    incr buffered
+  }
+  utl::info FLW 972 "Mended clock-pin slew with $buffered buffers."
+}
+
 # Remember every net's pins
 set block [ord::get_db_block]
 proc net_pins {net} {
@@ -298,7 +345,16 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 if {$corner eq "slow"} {
-  repair_design
+  if {[info exists ::env(BALLINA_CLOCK_SLEW)]} {
+    mend_clock_slew $::env(BALLINA_CLOCK_SLEW)
+  }
+  # A margin leaves room for what the last routing round adds after the
+  # last slow repair: in r08 its antenna repair put 13 diodes on net21118,
+  # whose driver fanout21119 (sg13g2_buf_1) the second pass's slow round had
+  # read at 280.6 fF, and sign-off then found 332.1 fF against 300 at the
+  # slow corner (14.5 fF of diode pins and 36 fF more wire).
+  set cap_margin [expr {[info exists ::env(BALLINA_CAP_MARGIN)] ? $::env(BALLINA_CAP_MARGIN) : 0}]
+  repair_design -cap_margin $cap_margin
   mend_slew
   repair_timing -setup -setup_margin $::env(BALLINA_SETUP_MARGIN)
 }
