@@ -117,8 +117,11 @@ signoff: gds
 	$(MAKE) clock-report-fault
 	$(MAKE) clock-report
 
+# SIGNOFF_ARGS adds options to the full run, such as --record, which writes
+# runs/signoff.csv from this run's figures in place of comparing them.
+SIGNOFF_ARGS ?=
 signoff-full:
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) || true
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || true
 
 signoff-bist:
 	$(SIGNOFF) -j $(SIGNOFF_BIST_JOBS) --only power,ir --out build/signoff/bist_power \
