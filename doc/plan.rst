@@ -543,8 +543,8 @@ one session the generated clocks' latency mixes them. Each round reads an
 extraction of the layout it reads, made in a session of its own and scaled
 as sign-off scales its corners:
 
-1. Slow corner, functional mode: slew, capacitance and fanout
-   (``repair_design``), setup with a 0.4 ns margin for the estimated wires
+1. Slow corner, functional mode: clock-pin slew (below), slew,
+   capacitance and fanout (``repair_design``), setup with a 0.4 ns margin for the estimated wires
    of the nets it changes, then hold. Edits only.
 2. Slow corner, shift mode (sign-off's shift constraints, whose checks take
    in the capture mode's): reset recovery through the test-mode bypass, and
@@ -558,19 +558,28 @@ as sign-off scales its corners:
 5. Fast corner, functional mode: hold; then every net changed by any round
    is routed once. Antennas are left to round 8.
 6. Slow corner, functional mode, on the extraction of round 5's routed
-   layout: slew, capacitance and setup with the same margin, hold left
-   alone. Edits only. The nets that rounds 1 to 5 changed were estimated
+   layout: clock-pin slew, slew, capacitance with 15% of margin, and setup
+   with the same margin as round 1, hold left alone. Edits only. The nets that rounds 1 to 5 changed were estimated
    from placement while they were repaired, and came out longer once
    routed: in r07h, setup read +0.45 ns before round 5's route and -0.92 ns
    after it, and in trial r07h_eco2p (this pass on r07h) the changed
    nets' extracted wire capacitance was 2.4 times their estimate in sum,
    against 1.2 times on a sample of other nets. In r08 the ECO's report
    read -1.46 ns after round 5's route, and sign-off found +0.261 ns after
-   this pass's route.
+   this pass's route. The capacitance margin is for round 8's antenna
+   diodes and their wires, which come after the last slow repair: in r08
+   they took net21118 (driven by ``fanout21119``, an ``sg13g2_buf_1``)
+   from the 280.6 fF that this round read to 332.1 fF at sign-off's slow
+   corner, against 300 (13 diodes, 14.5 fF of pins and 36 fF of wire). On
+   r08's databases (trial r08_eco7) the round with the margin buffers that
+   net.
 7. Fast corner, shift mode: hold. Edits only. r08's second pass had no
    such round and missed shift and capture hold at fast by 0.159 ns on the
-   adc_data inputs (record r08); the round was added after r08 and has not
-   yet run in a full build.
+   adc_data inputs (record r08). The first pass's round 3 had read +0.100
+   ns there after its repair; the second pass's round 6 read -0.17 ns on
+   adc_data[3] again from round 5's routed extraction (trial r08_eco7),
+   close to sign-off's -0.159 ns. In that trial this round read +0.101 ns
+   after 22 hold buffers; r09 is its first full build.
 8. Fast corner, functional mode: hold; then the nets of rounds 6 and 7 are
    routed, and antennas are repaired on every net.
 
@@ -590,7 +599,18 @@ is missed: ``repair_design`` buffers a net along the straight line between
 its pins, while a routed net that meets a macro goes round it. In r07h it
 left 95 of 103 slew misses on the routed extraction, among them nets from
 the channel above trace SRAMs T0 and T1 to the channel below T2 and T3,
-0.3 pF of wire round the pair on an ``sg13g2_a22oi_1``. The result is the fill stage of
+0.3 pF of wire round the pair on an ``sg13g2_a22oi_1``. Register clock
+pins whose slew at the slow corner exceeds 0.15 ns get an ``sg13g2_buf_8``
+at the centre of those pins on their leaf net, which then drives only
+them (rounds 1 and 6). Sign-off holds clock-pin slew to 150 ps at the
+typical corner, and the slow corner's slews were 1.23 times the typical
+ones on r08's slowest leaves. In r08 the leaf
+``clknet_2_0_0_u_core.u_sample_store.g_fill[6].u_v2_gate.gated_clk``, an
+``sg13g2_buf_16`` in the channel between T0 and T1, reached four flops
+over 186 fF of routed wire, and two of them saw 177 ps at typical (218 ps
+at slow); no other of the 7,225 clock pins saw over 139 ps at typical. In
+trial r08_eco7 round 6 buffered two leaves, with six pins over the limit
+at slow. The result is the fill stage of
 the flow variant ``eco``, whose final report, netlist and GDS the flow then
 writes; sign-off judges that variant.
 

@@ -33,6 +33,7 @@ r07h    1acafe5     ECO 2nd pass      -0.38 ns       -1.30 ns      +0.09 ns     
 r07h    trial       ECO 2nd, scaled   -1.78 ns       -2.33 ns      -0.28 ns       0         not run    not read
 r08     f1b83e4     global route      +0.093 ns      0.0 ns        not repaired   0         n/a        not read
 r08     1acafe5     ECO, sign-off     +0.261 ns      0.0 ns        -0.159 ns      0         0 (*)      1.898 mm2 (52.5%)
+r08     f1f1419     ECO 2nd pass      +0.11 ns       0.0 ns        +0.101 ns      0         not run    not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -122,6 +123,21 @@ Notes on the rows:
   and the hold figure is shift and capture at fast (adc_data inputs). (*)
   DRC: sign-off counts 0; the 906 Pad.fR and the 516 NW.b1 markers inside
   T1 and T2 are not counted.
+- Trial r08_eco7 (row "ECO 2nd pass" at f1f1419) reran the ECO's second
+  pass on r08's databases (its first pass's routed output and
+  extraction), with the clock-pin slew mend, the 15% capacitance margin and
+  the fast shift-mode hold round. ECO reports, not sign-off figures: the
+  slow round buffered two clock leaves (six pins at 0.152 to 0.218 ns of
+  slew at slow) and net21118, and read -1.46 to +0.279 ns of setup
+  (estimated); the shift-mode round read -0.234 to +0.101 ns of fast hold
+  (adc_data[3] -0.17 ns before it, 22 hold buffers); the routing round
+  added 115 antenna diodes. On the routed result at slow: setup +0.11 ns,
+  hold +0.25 ns, no slew or capacitance miss but the bond pads' own
+  (listed under sign-off's macro pins), no clock pin over 0.12 ns of slew,
+  net21118 at 57 fF. The routing round's own report read -0.02 ns of fast
+  hold on scan-enable pins (SCE) of u_model0's read register, which the
+  ECO's constraints time with scan_en free and which every sign-off mode
+  holds constant. The hold figure in the row is the shift-mode round's.
 - Run r08_record is sign-off again on r08's layout with the corrected
   pending rows and ``--record`` (SIGNOFF OPEN, 25 groups pass, the open
   ones only under pending rows); runs/signoff.csv is its record.
