@@ -360,6 +360,14 @@ if {$corner eq "slow"} {
 }
 if {![info exists ::env(BALLINA_SETUP_ONLY)]} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  # repair_timing leaves placement estimates on nets that it tried and
+  # gave back. In r09's last routing round it read the hold of
+  # u_core.u_cand[0].u_macro/A_DIN[12] at +0.171 ns after its repair, with
+  # place19263 (sg13g2_buf_1) at 0.287 ns where the extraction gives 0.138,
+  # so the delay cells below passed it by, and sign-off found -0.0002 ns at
+  # fast in every mode. The extraction is read again before them; nets
+  # that the repair changed keep their extracted wires from before it.
+  read_spef $::env(BALLINA_SPEF)
   mend_hold $::env(HOLD_SLACK_MARGIN)
 }
 
