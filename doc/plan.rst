@@ -592,7 +592,13 @@ starts, so that it gives each of them guides, removes their wires, routes
 them (incremental global route, then detailed route), repairs antennas and
 puts the fill cells back. Hold misses that the repair leaves get delay cells
 (``sg13g2_dlygate4sd3_1``) in front of their endpoint, up to four, where the
-endpoint's setup slack is at least 1.5 ns. Slew and capacitance misses that
+endpoint's setup slack is at least 1.5 ns. The extraction is read again
+before them: ``repair_timing`` leaves placement estimates on nets that it
+tried and gave back, and in r09's last routing round it so read
+``u_core.u_cand[0].u_macro/A_DIN[12]`` at +0.171 ns, where the extraction
+and sign-off gave -0.0002 ns at fast. Rerun on that round's input with the
+extraction read again, the mend put a delay cell there (+0.259 ns in the
+ECO's view); no full build has run it yet. Slew and capacitance misses that
 ``repair_design`` leaves get a strong buffer (``sg13g2_buf_8``) beside the
 net's driver, or one (``sg13g2_buf_4``) beside an SRAM input pin whose limit
 is missed: ``repair_design`` buffers a net along the straight line between
