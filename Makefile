@@ -142,6 +142,7 @@ clock-report:
 
 # Show that the clock report fails targets that the tree cannot meet
 clock-report-fault:
+	mkdir -p build/clock
 	if BALLINA_ODB=$(BALLINA_FINAL) BALLINA_CORNER=typ BALLINA_SPEF=$(CLOCK_SPEF)/typ_1p20V_25C.spef \
 	  BALLINA_CLOCK_TARGETS="clk 0.5 0.01" openroad -no_init -exit scripts/clock_report.tcl > build/clock/fault.rpt 2>&1; then \
 	  echo "clock_report passed a 10 ps skew target"; exit 1; fi
