@@ -34,6 +34,8 @@ r07h    trial       ECO 2nd, scaled   -1.78 ns       -2.33 ns      -0.28 ns     
 r08     f1b83e4     global route      +0.093 ns      0.0 ns        not repaired   0         n/a        not read
 r08     1acafe5     ECO, sign-off     +0.261 ns      0.0 ns        -0.159 ns      0         0 (*)      1.898 mm2 (52.5%)
 r08     f1f1419     ECO 2nd pass      +0.11 ns       0.0 ns        +0.101 ns      0         not run    not read
+r09     7b845fe     global route      +0.093 ns      0.0 ns        not repaired   0         n/a        not read
+r09     7b845fe     ECO, sign-off     +0.277 ns      0.0 ns        -0.0002 ns     0         0 (*)      1.898 mm2 (52.5%)
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -141,4 +143,12 @@ Notes on the rows:
 - Run r08_record is sign-off again on r08's layout with the corrected
   pending rows and ``--record`` (SIGNOFF OPEN, 25 groups pass, the open
   ones only under pending rows); runs/signoff.csv is its record.
-
+- r09 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone at
+  commit 7b845fe, unchanged while it ran (record r09). Up to the flow's
+  final database it repeats r08 figure for figure; its ECO stage adds the
+  clock-pin slew mend, the capacitance margin and the second pass's fast
+  shift-mode hold round. Sign-off (SIGNOFF FAIL, 26 groups pass): setup
+  passes in every mode and corner, electrical and clocks pass, DRC 0 and
+  LVS 26 of 26; the hold figure is one SRAM data pin at fast in every mode,
+  u_cand[0] A_DIN[12], 0.2 ps short; routing open under top_layer. Its
+  figures are runs/signoff.csv. (*) as r08.
