@@ -9,7 +9,7 @@ for each module to the modulator. It is built in IHP SG13G2 at 120 MHz with a
 76-pad ring, an L-shaped core and seven SRAM macros, from SystemVerilog
 through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip, run r08](runs/routed.png)
+![Routed chip, run r09](runs/routed.png)
 
 The specification (Ballina-MPC specification), the ports, registers and
 protocols (Ballina-MPC interface) and the review table (Ballina-MPC design
@@ -17,52 +17,46 @@ review) are in doc/, with the pad list (Ballina-MPC pad list) and the integratio
 
 ## Targets and results
 
-The figures are from run r08: one `make signoff` in a fresh clone with an
-empty build folder (record r08). The clone was made at commit f1b83e4 and
-fast-forwarded to commit 1acafe5 before its ECO stage; both commits hold
-the same RTL, constraints and flow files for every stage up to the flow's
-own final database, and 1acafe5 adds the ECO stage's second pass. Sign-off
-judged the ECO variant with every check but the kit's extra DRC rules.
-Figures that name r07h are from the run before (record r07).
+The figures are from run r09: one `make signoff SIGNOFF_ARGS=--record` in
+a fresh clone at commit 7b845fe with an empty build folder, unchanged while
+it ran (record r09). Sign-off judged the ECO variant with every check but
+the kit's extra DRC rules, and wrote runs/signoff.csv from its figures.
+Figures that name r08 are from the run before (record r08).
 
-**The design is not signed off.** Run r08 ended SIGNOFF FAIL. Setup, DRC
-(0 items), LVS, IR, power, antennas and the clock targets pass; three
-misses remain open, each in signoff/pending and under Open items: hold in
-the test modes at fast (-0.159 ns, 7 endpoints) and typical (-0.010 ns,
-1), one capacitance pin (332.1 fF against 300), and one clock leaf's slew
-at typical (177.4 ps against 150). routing:top_layer stays open as a
-limit that misstates the requirements (Sign-off, below).
-Run r08_record (`signoff run signoff/ballina.toml -D work=flow_r08
---record -j 12`, the same layout, with signoff/pending corrected after
-r08) ended SIGNOFF OPEN: 25 groups passed, and routing, slack, clocks and
-electrical are open only under those pending rows. It wrote
-runs/signoff.csv.
+**The design is not signed off.** Run r09 ended SIGNOFF FAIL: 26 groups
+passed; slack failed on one hold endpoint, 0.2 ps short at fast in every
+mode (u_cand[0]'s A_DIN[12]); routing is open under its pending row
+(top_layer, a limit that misstates the requirements: Sign-off, below).
+Setup, electrical, clocks, DRC (0 items), LVS, IR, power and antennas
+pass. Commit c7e1984 changes the ECO's hold mend for that miss; no full
+build has run it yet. The release run (`--release`) was not made: the
+release bars allow nothing open, and top_layer stays open.
 
-| Target | Specification | Measured (r08 unless named) |
+| Target | Specification | Measured (r09 unless named) |
 |---|---|---|
-| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | passes in every mode and corner: +0.261 ns at func and bist slow, +1.556 ns at shift and capture slow (r07h: -0.555 ns) |
-| Hold, every corner | at least 0 | func and bist pass at every corner (+0.043 ns at fast); shift and capture miss at fast by 0.159 ns (7 endpoints, adc_data inputs) and at typical by 0.010 ns (1); slow passes |
-| Output hold | at least 0 | passes (r07h: -0.019 ns at fast) |
+| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | passes in every mode and corner: +0.277 ns at func and bist slow, +1.539 ns at shift and capture slow |
+| Hold, every corner | at least 0 | slow and typical pass in every mode (+0.252 ns, +0.081 ns); fast misses by 0.000182 ns (func, bist, capture) and 0.000205 ns (shift) on one endpoint, u_core.u_cand[0].u_macro/A_DIN[12] (r08: -0.159 ns on adc_data in the test modes) |
+| Output hold | at least 0 | passes |
 | Recovery and removal | at least 0 | pass |
 | Update latency | at most 899 cycles | 816 cycles (workload run of the bench, commit 8258cae) |
-| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 (synthesis, r00); 52,482 cells placed and routed (r08) |
-| Utilization over the L | 52% | 52.5% routed (947,819 um2 of cells and 950,103 um2 of macros over 3,613,891 um2), floorplan check, 45 of 45 |
+| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 (synthesis, r00); 52,501 cells placed and routed (r09) |
+| Utilization over the L | 52% | 52.5% routed (948,309 um2 of cells and 950,103 um2 of macros over 3,613,891 um2), floorplan check, 45 of 45 |
 | Outline | die_area_um2 7.65e6 to 7.80e6 | core 2,019 um, notch 672.80 um, die 2,779 um (7.72e6 um2), pad pitch 97.2 um |
-| Power, peak workload window | | 73.6 mW summed over sign-off's power table (macros 3.1 mW, pads 4.5 mW); the trace and model SRAMs are idle in this window (doc/power_integrity.rst) |
-| Static IR drop, peak workload | at most 2% at 1.25 times its power | 0.34% VDD (4.05 mV), 0.33% VSS at its power; 0.42% and 0.41% at 1.25 times (doc/power_integrity.rst) |
-| Power and IR, BIST workload | second variant | 84.6 mW; 0.35% VDD, 0.32% VSS at its power |
-| Current density at 1.25 times the workload | at most 70% of the LEF limit | 46.1% at worst (Metal1 rail, VSS, peak workload); 40.3% on the BIST workload (doc/power_integrity.rst) |
+| Power, peak workload window | | 73.59 mW summed over sign-off's power table (macros 3.15 mW, pads 4.49 mW); the trace and model SRAMs are idle in this window (doc/power_integrity.rst) |
+| Static IR drop, peak workload | at most 2% at 1.25 times its power | 0.337% VDD (4.04 mV), 0.330% VSS at its power; 0.421% and 0.413% at 1.25 times (doc/power_integrity.rst) |
+| Power and IR, BIST workload | second variant | 84.61 mW; 0.353% VDD, 0.324% VSS at its power; 0.442% and 0.405% at 1.25 times |
+| Current density at 1.25 times the workload | at most 70% of the LEF limit | 45.8% at worst (Metal1 rail, VSS, peak workload); 40.0% on the BIST workload (doc/power_integrity.rst) |
 | Global route | no overflow | 0 on every layer |
 | Router violations | none | 0 |
-| Electrical | no slew, capacitance or fanout miss | no slew or fanout miss at any corner (r07h: 81 / 10 / 2 slew pins); capacitance misses on 1 pin at slow (332.1 fF against 300) and typical (301.1 fF) |
-| Clock-pin slew at typical | at most 150 ps | 2 of 7,128 pins over: 177.4 ps on one sample-store leaf net beside trace SRAM T1 (r07h passed) |
-| Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 2.020 to 2.651 ns, 0.631 ns skew (runs/r08_clock_typ.txt) |
-| DRC | no error | 0 items counted by sign-off (main decks and density; the kit's extra rules left out). Not counted: 906 Pad.fR markers where the kit's bond pads meet their I/O cells, and 516 NW.b1 markers inside trace SRAMs T1 and T2, which sign-off reads as the kit's black boxes (r07h: 5 items) |
+| Electrical | no slew, capacitance or fanout miss | none at any corner, 37 of 37 (r08: one capacitance pin, 332.1 fF against 300) |
+| Clock-pin slew at typical | at most 150 ps | passes (r08: 177.4 ps on one sample-store leaf) |
+| Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 2.021 to 2.654 ns, 0.633 ns skew (runs/r09_clock_typ.txt) |
+| DRC | no error | 0 items counted by sign-off (main decks and density; the kit's extra rules left out). Not counted: 906 Pad.fR markers where the kit's bond pads meet their I/O cells, inside the pads' black boxes |
 | LVS | no error | passes every item, 26 of 26 (the macros, pads and fillers are black boxes, as the kit gives them) |
 | Antennas | none | sign-off's check passes |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic (five survivors under Open items) |
-| Coverage | 90% of lines and branches | passes (99.8% of lines, 99.4% of branches) |
-| make signoff wall time | at most 5 hours | about 4 h 35 min: 4:23:53 until the floorplan check stopped it on a limit of the check's own (since fixed), and about 11 minutes for the steps after it, run by hand (record r08) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 18 of 20 in control logic (five survivors under Open items) |
+| Coverage | 90% of lines and branches | passes |
+| make signoff wall time | at most 5 hours | about 4 h 56 min: 4:52:01 until the clock report's fault target stopped on a missing folder (since fixed), and 3:30 for the two targets after it, run by hand; CI and an ECO trial ran beside its routing (record r09) |
 
 Figures that rest on the SRAM macros' Liberty views are estimates, since
 the kit's SRAM models are abstract.
@@ -139,44 +133,41 @@ Build output goes to build/, which may be a link to a cache folder.
 
 ## Open items
 
-Each stands in signoff/pending with its figure and cause (run r08).
+Run r09 unless named. signoff/pending holds only routing:top_layer.
 
-- Hold in shift and capture at fast, -0.159 ns (7 endpoints), and at
-  typical, -0.010 ns (1): the adc_data inputs to the ADC receiver's input
-  flops. In the test modes the ADC clock is clk through the ADC clock mux,
-  1.85 ns of latency at fast, so each input needs about 1.8 ns of delay;
-  the ECO's first pass gave it five delay cells, and its second pass
-  repairs hold in the functional mode only. Next: a fast shift-mode hold
-  round in the second pass.
-- Capacitance: one pin, fanout21119/X (sg13g2_buf_1), 332.1 fF at slow and
-  301.1 fF at typical against 300. 13 of its net's 22 pins are antenna
-  diodes that the ECO's last routing round added after its last
-  capacitance repair. Next: repair the drivers of nets that get diodes, or
-  repair antennas at the global route of each routing round.
-- Clock-pin slew at typical: 177.4 ps against 150 on two flops of one
-  sample-store leaf net beside trace SRAM T1; the ECO stage leaves clock
-  nets alone.
-- The kit's extra DRC rules have not run on r08's layout: they are left out
+- Hold at fast, one endpoint, u_core.u_host_bridge.host_cand_din[12] to
+  u_core.u_cand[0].u_macro/A_DIN[12] through place19263 (sg13g2_buf_1):
+  -0.000182 ns in func, bist and capture, -0.000205 ns in shift. The ECO's
+  last routing round read it at -0.003 ns, and ``repair_timing -hold`` then
+  left placement estimates on the path's nets and read +0.171 ns, so the
+  delay-cell mend passed it by. Commit c7e1984 reads the extraction again
+  before the mend (trial on r09's round: a delay cell, +0.259 ns in the
+  ECO's view); the next full build at or after that commit decides it.
+  r08's three misses (test-mode hold on adc_data, one capacitance pin, one
+  clock leaf's slew) are closed in r09.
+- The kit's extra DRC rules have not run on r09's layout: they are left out
   of the main configuration for run time (their first part alone ran
   19,361 s on r05), and `make drc-every` runs them. On r06's layout (run
   r06_drc) parts 1 to 5 found 0 and part 0 did not finish.
 - routing:top_layer stays open: the limit counts the bond pads' TopMetal2
   ports (Sign-off, above).
 - The flow's own final database misses setup by 1.89 ns on the ECO's
-  extraction (the ECO stage closes it); the target for it (within 0.3 ns)
-  is not met. Nets that repair touches are estimated from placement, and
-  long nets that go round a macro come out much longer when routed: in
-  trial r07h_eco2p the changed nets' extracted wire capacitance was 2.4
-  times their estimate. Scaling the estimates by that ratio made the
-  ECO's result worse (trial r07h_eco2s).
+  extraction in r08 and r09 (the ECO stage closes it); the target for it
+  (within 0.3 ns) is not met. Nets that repair touches are estimated from
+  placement, and long nets that go round a macro come out much longer when
+  routed: in trial r07h_eco2p the changed nets' extracted wire capacitance
+  was 2.4 times their estimate. Scaling the estimates by that ratio made
+  the ECO's result worse (trial r07h_eco2s).
 - The peak workload's power window covers the lane's run; in it the
   candidate table draws almost all of the macro power and the trace SRAMs
   are idle, so the trace read-back that the requirements name for the peak
   workload is not in the window. The BIST workload, with every macro busy,
-  draws more (84.6 mW) and its drop is 0.35%.
+  draws more (84.6 mW in r09) and its drop is 0.35%.
 - The release run (`signoff run signoff/ballina.toml --release`) was not
-  made this time: r08's sign-off ended with open items, and a second full
-  run did not fit the session.
+  made: its bars allow nothing open, routing:top_layer stays open, and r09's
+  one hold miss would fail it too. A release needs a clean-checkout
+  `make signoff` at a commit that holds its record (runs/signoff.csv from
+  r09), then the release run: about 5 h 45 min together.
 - The BIST gate-level simulation runs on Verilator, which takes no SDF; no
   slow- or fast-corner run with the final SDF was made.
 - Five of thirty drawn mutants survive. None can be seen by a test within
