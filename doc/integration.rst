@@ -166,9 +166,10 @@ strobe them there. In both modes ``cmd_clk`` carries ``clk``.
    pattern shifts in.
 
 The flow stitches the chains after global placement, balanced to within two
-flops, so their lengths belong to each layout. In run r08 they held 1,781
-to 1,782 flops (*r08: make signoff from a clean checkout, rows clear of the macros, and
-the ECO stage's second pass*, The project's own checks). The floorplan check prints the four lengths of any database in
+flops, so their lengths belong to each layout. In run r09 they held 1,781
+to 1,782 flops (*r09: make signoff from a clean checkout, with the ECO's
+clock-pin slew mend, capacitance margin and second shift-mode hold round*,
+The project's own checks). The floorplan check prints the four lengths of any database in
 its ``scan:chains`` line.
 
 Change ``test_mode`` only while ``clk``, ``adc_clk`` and ``spi_sclk`` are
@@ -238,13 +239,11 @@ the SRAM macros are estimates, because the kit's SRAM models are abstract.
 Use the figures of the release that you integrate, from its sign-off
 report, rather than those of an earlier run.
 
-Of the items open in run r08, two bear on integration:
+Of the items open in run r09, one bears on integration:
 
-- In shift and capture, the ``adc_data`` inputs miss hold by up to
-  0.159 ns at the fast corner (0.010 ns at typical) against the tester
-  timing of the specification (data changing at the ``clk`` edge at the
-  pins). Until a release closes it, a tester should hold ``adc_data``
-  at least 0.2 ns past each rising ``clk`` edge in those modes.
-- One clock leaf in the sample store reads 177 ps of slew at typical
-  against the 150 ps limit; setup meets the period at every corner with
-  it.
+- One internal hold path misses by 0.2 ps at the fast corner in every
+  mode: the host bridge's candidate-table write data bit 12 into the
+  candidate table SRAM. No port timing depends on it. The ``adc_data``
+  hold miss of the test modes in run r08 is closed in r09, so a tester
+  may change ``adc_data`` at the ``clk`` edge at the pins, as the
+  specification's tester timing gives.
