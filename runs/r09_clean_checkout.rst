@@ -109,8 +109,12 @@ estimates on the path's nets (it tried them and gave them back) and read
 +0.171 ns, so the delay-cell mend after it passed the endpoint by. The
 ECO's own extraction and sign-off's agree on the path to 0.1 ps. Commit
 c7e1984 reads the extraction again before the mend; rerun on this round's
-input, the mend put a delay cell there (+0.259 ns in the ECO's view). No
-full build has run that commit yet.
+input, the mend put a delay cell there (+0.259 ns in the ECO's view), and
+after that round's route and antenna repair (trial r09_eco9, runs table)
+the ECO's extraction read the pin at +0.230 ns at fast, with no other hold
+miss at fast in the shift mode and none in the functional mode but the
+scan-enable pins, which sign-off does not time. No full build or sign-off
+has run that commit yet.
 
 The project's own checks
 ------------------------

@@ -36,6 +36,7 @@ r08     1acafe5     ECO, sign-off     +0.261 ns      0.0 ns        -0.159 ns    
 r08     f1f1419     ECO 2nd pass      +0.11 ns       0.0 ns        +0.101 ns      0         not run    not read
 r09     7b845fe     global route      +0.093 ns      0.0 ns        not repaired   0         n/a        not read
 r09     7b845fe     ECO, sign-off     +0.277 ns      0.0 ns        -0.0002 ns     0         0 (*)      1.898 mm2 (52.5%)
+r09     c7e1984     ECO last round    not read       not read      +0.09 ns       0         not run    not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -152,3 +153,15 @@ Notes on the rows:
   LVS 26 of 26; the hold figure is one SRAM data pin at fast in every mode,
   u_cand[0] A_DIN[12], 0.2 ps short; routing open under top_layer. Its
   figures are runs/signoff.csv. (*) as r08.
+- Trial r09_eco9 (row "ECO last round" at c7e1984) reran r09's last ECO
+  routing round (round 9) on its own input with commit c7e1984's hold
+  mend, which reads the extraction again before its delay cells. ECO
+  reports on its own extraction at fast, not sign-off figures: the mend
+  put 12 delay cells where r09's round put 10, among them one before
+  u_core.u_cand[0].u_macro/A_DIN[12], which the routed result reads at
+  +0.230 ns (r09: -0.0002 ns at sign-off; on that path the ECO's
+  extraction and sign-off's agreed to 0.1 ps). At fast, the shift mode's
+  worst hold is +0.09 ns, and in the functional mode no endpoint misses
+  but the scan-enable pins (SCE) of u_model0's read register (-0.02 ns),
+  which the ECO's constraints time with scan_en free and every sign-off
+  mode holds constant.

@@ -141,8 +141,10 @@ Run r09 unless named. signoff/pending holds only routing:top_layer.
   last routing round read it at -0.003 ns, and ``repair_timing -hold`` then
   left placement estimates on the path's nets and read +0.171 ns, so the
   delay-cell mend passed it by. Commit c7e1984 reads the extraction again
-  before the mend (trial on r09's round: a delay cell, +0.259 ns in the
-  ECO's view); the next full build at or after that commit decides it.
+  before the mend: rerun on r09's last routing round (trial r09_eco9), it
+  put a delay cell there, and the routed result reads +0.230 ns on the
+  ECO's extraction at fast. No sign-off has run it; the next full build at
+  or after that commit decides it.
   r08's three misses (test-mode hold on adc_data, one capacitance pin, one
   clock leaf's slew) are closed in r09.
 - The kit's extra DRC rules have not run on r09's layout: they are left out
