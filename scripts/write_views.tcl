@@ -61,11 +61,27 @@ if {[string match typ* $corner]} {
 
 # Write the timing model
 # The functional constraints after the tree, with the parasitics that
-# sign-off extracted for this corner.
+# sign-off extracted for this corner. The board driving cell is left out:
+# write_timing_model would count its delay into the clock latency and so
+# into every arc of the model, and the board that integration gives the
+# chip drives its pads with its own parts. Every other line is read as
+# sign-off reads it.
 cd $root
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-read_sdc constraints/functional.sdc
+set in [open constraints/functional.sdc]
+set lines [split [read $in] "\n"]
+close $in
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+if {[llength $kept] != [llength $lines] - 1} {
+  puts "write_views: FAIL expected one set_driving_cell line in constraints/functional.sdc, found [expr {[llength $lines] - [llength $kept]}]"
+  exit 1
+}
+set out [file tempfile sdc_path ballina_views.sdc]
+puts $out [join $kept "\n"]
+close $out
+read_sdc $sdc_path
+file delete $sdc_path
 set_propagated_clock [all_clocks]
 read_spef $spef
 write_timing_model -library_name ballina_chip_$corner $views/ballina_chip_$corner.lib
