@@ -33,6 +33,12 @@ more than 6 pF on an output needs a new timing run. Signals swing between
 IOVSS and IOVDD, and their input thresholds and output levels are those of
 the kit's I/O cells (IHP SG13G2 I/O library datasheets).
 
+The hand-off's Liberty model of each corner (``make views``) is written from
+the functional constraints with the sign-off parasitics of that corner, but
+without the board driving cell: its input arcs start at the pad pin, and its
+output arcs are tables over the load from 1 to 10 pF, so the board's own
+drivers and loads are applied to it at integration.
+
 ``leg_id[1:0]`` is a board strap. Tie it to a fixed level, because it is
 only read back in ``STATUS`` and is not timed as a changing input.
 ``alert`` is an asynchronous output, high while any enabled flag is set.
