@@ -35,8 +35,9 @@
 #                    capacitance and setup but leaves hold alone
 #   BALLINA_SKIP_ANTENNA set for a routing round that a later routing round
 #                    follows: antennas are left to that round
-#   BALLINA_CAP_MARGIN   capacitance margin of the slow round's repair_design,
-#                    in percent of each pin's limit (default 0)
+#   BALLINA_CAP_MARGIN   capacitance margin of the slow round's repair_design
+#                    and of the buffers that mend what it leaves, in
+#                    percent of each pin's limit (default 0)
 #   BALLINA_CLOCK_SLEW   a slow round buffers register clock pins whose slew
 #                    at the slow corner exceeds this, in ns (default: none)
 #   HOLD_SLACK_MARGIN, FILL_CELLS, FASTROUTE_TCL, RCX_RULES as in the flow
@@ -218,23 +219,60 @@ proc mend_hold {margin} {
 # miss at an SRAM pin, whose limit is 0.6 ns at the slow corner, gets a
 # buffer beside the pin instead. Clock nets and the bond pads' nets are
 # left alone.
+# With a capacitance margin, pins whose load lies within that margin of
+# their limit are buffered too. repair_design counts them but buffers a
+# routed net on its estimate: in r10's round 7 it found 26 nets within 15%
+# of their limits and buffered one, and left
+# u_core.u_host_bridge.model_low_word[14]$_DFFE_PN0P_/Q at 295.5 fF on the
+# ECO's extraction (its net runs 500 um round the model SRAMs), which
+# sign-off read at 303.9 fF against 300.
 proc clamp_to_core {x y} {
   set core [[ord::get_db_block] getCoreArea]
   set x [expr {min(max($x, [$core xMin] + 5000), [$core xMax] - 5000)}]
   set y [expr {min(max($y, [$core yMin] + 5000), [$core yMax] - 5000)}]
   return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
-proc mend_slew {} {
+proc mend_slew {cap_margin} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -digits 3
   set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  if {$cap_margin > 0} {
+    # The report lists the pins in order of capacitance slack; it must end
+    # on a pin outside the margin, or the list was cut short.
+    set count 2000
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -max_count $count -digits 4
+    set text [sta::redirect_string_end]
+    set listed 0
+    set near 0
+    set outside 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> name limit cap]} {
+        continue
+      }
+      incr listed
+      if {$cap > $limit * (1.0 - $cap_margin / 100.0)} {
+        lappend names $name
+        incr near
+      } else {
+        set outside 1
+      }
+    }
+    if {!$outside} {
+      utl::error FLW 974 "The capacitance report listed $listed pins, all within $cap_margin% of their limits; the margin check cannot end."
+    }
+    utl::info FLW 973 "$near pins within $cap_margin% of their capacitance limits, violators included."
+  }
   set nets {}
   set macro_pins {}
   set skipped 0
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
+  foreach name [lsort -unique $names] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       incr skipped
@@ -355,7 +393,10 @@ if {$corner eq "slow"} {
   # slow corner (14.5 fF of diode pins and 36 fF more wire).
   set cap_margin [expr {[info exists ::env(BALLINA_CAP_MARGIN)] ? $::env(BALLINA_CAP_MARGIN) : 0}]
   repair_design -cap_margin $cap_margin
-  mend_slew
+  # As after repair_timing below, the nets that repair_design tried keep
+  # placement estimates: the extraction is read again before the mend.
+  read_spef $::env(BALLINA_SPEF)
+  mend_slew $cap_margin
   repair_timing -setup -setup_margin $::env(BALLINA_SETUP_MARGIN)
 }
 if {![info exists ::env(BALLINA_SETUP_ONLY)]} {
