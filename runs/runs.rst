@@ -37,6 +37,8 @@ r08     f1f1419     ECO 2nd pass      +0.11 ns       0.0 ns        +0.101 ns    
 r09     7b845fe     global route      +0.093 ns      0.0 ns        not repaired   0         n/a        not read
 r09     7b845fe     ECO, sign-off     +0.277 ns      0.0 ns        -0.0002 ns     0         0 (*)      1.898 mm2 (52.5%)
 r09     c7e1984     ECO last round    not read       not read      +0.09 ns       0         not run    not read
+r10     147f437     ECO, sign-off     +0.111 ns      0.0 ns        +0.083 ns      0         0 (*)      1.898 mm2 (52.5%)
+r10     147f437     release run       +0.111 ns      0.0 ns        +0.083 ns      0         0 (*)      1.898 mm2 (52.5%)
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -165,3 +167,19 @@ Notes on the rows:
   but the scan-enable pins (SCE) of u_model0's read register (-0.02 ns),
   which the ECO's constraints time with scan_en free and every sign-off
   mode holds constant.
+- r10 is one ``make signoff`` in a fresh clone at commit 147f437,
+  unchanged while it ran (record r10), compared with r09's record (20 of
+  20 figures within its tolerance). Up to the flow's final database it
+  repeats r09; its ECO stage reads the extraction again before the hold
+  mend (c7e1984). Sign-off (SIGNOFF FAIL, 27 groups pass): setup and hold
+  pass in every mode and corner (hold +0.083 ns at fast, r09's A_DIN[12]
+  miss closed), clocks pass, DRC 0 and LVS 26 of 26; electrical fails on
+  one capacitance pin at slow, u_core.u_host_bridge.model_low_word[14]/Q,
+  303.9 fF against 300, which the ECO's round 7 had counted within its
+  15% margin and not buffered; routing open under top_layer. make signoff
+  took 4:27:55 and ran every target. (*) as r08.
+- r10's release row is ``signoff run signoff/ballina.toml --release`` on
+  r10's layout in the same clone (77 minutes, beside r10's sign-off):
+  SIGNOFF FAIL, 27 groups pass; routing fails on top_layer, since a
+  release admits no pending row, and electrical on the same pin. Release
+  1.0 is not made.
