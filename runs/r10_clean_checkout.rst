@@ -177,3 +177,14 @@ build/signoff/release`` in r10's clone at 147f437, on r10's layout, from
    every other group: as in r10's own sign-off
 
 Release 1.0 is therefore not made: the design is not signed off.
+
+Hand-off views
+--------------
+
+``make views VIEWS=...`` ran in r10's clone after it was brought to commit
+13dd2de (the Liberty models without the board driving cell, commit
+16d512d; nothing that make signoff reads changed), on r10's layout and
+sign-off folders: 1:54, 33 files listed in MANIFEST.txt (commit 13dd2de):
+the sealed and filled GDS, LEF, both netlists, the SDC of four modes, the
+Liberty model and SPEF of three corners, both workloads' IR results and
+current density, the power integrity page and the pad list.

@@ -9,7 +9,7 @@ for each module to the modulator. It is built in IHP SG13G2 at 120 MHz with a
 76-pad ring, an L-shaped core and seven SRAM macros, from SystemVerilog
 through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip, run r09](runs/routed.png)
+![Routed chip, run r10](runs/routed.png)
 
 The specification (Ballina-MPC specification), the ports, registers and
 protocols (Ballina-MPC interface) and the review table (Ballina-MPC design
@@ -17,30 +17,33 @@ review) are in doc/, with the pad list (Ballina-MPC pad list) and the integratio
 
 ## Targets and results
 
-The figures are from run r09: one `make signoff SIGNOFF_ARGS=--record` in
-a fresh clone at commit 7b845fe with an empty build folder, unchanged while
-it ran (record r09). Sign-off judged the ECO variant with every check but
-the kit's extra DRC rules, and wrote runs/signoff.csv from its figures.
-Figures that name r08 are from the run before (record r08).
+The figures are from run r10: one `make signoff` in a fresh clone at
+commit 147f437 with an empty build folder, unchanged while it ran (record
+r10). Sign-off judged the ECO variant with every check but the kit's extra
+DRC rules, and compared its figures with runs/signoff.csv (written by r09):
+20 of 20 within the record's tolerance. The release run
+(`signoff run signoff/ballina.toml --release`) ran on the same layout in
+the same clone. Figures that name r09 are from the run before (record r09).
 
-**The design is not signed off.** Run r09 ended SIGNOFF FAIL: 26 groups
-passed; slack failed on one hold endpoint, 0.2 ps short at fast in every
-mode (u_cand[0]'s A_DIN[12]); routing is open under its pending row
-(top_layer, a limit that misstates the requirements: Sign-off, below).
-Setup, electrical, clocks, DRC (0 items), LVS, IR, power and antennas
-pass. Commit c7e1984 changes the ECO's hold mend for that miss; no full
-build has run it yet. The release run (`--release`) was not made: the
-release bars allow nothing open, and top_layer stays open.
+**The design is not signed off.** Run r10 ended SIGNOFF FAIL: 27 groups
+passed; electrical failed on one capacitance pin at slow,
+u_core.u_host_bridge.model_low_word[14]/Q at 303.9 fF against 300; routing
+is open under its pending row (top_layer, a limit that misstates the
+requirements: Sign-off, below). Setup and hold pass in every mode and
+corner; clocks, DRC (0 items), LVS, IR, power and antennas pass. The
+release run ended SIGNOFF FAIL on the same two items, so release 1.0 is not
+made. Commit 661c7a1 changes the ECO's capacitance mend for that pin; no
+full build has run it yet.
 
-| Target | Specification | Measured (r09 unless named) |
+| Target | Specification | Measured (r10 unless named) |
 |---|---|---|
-| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | passes in every mode and corner: +0.277 ns at func and bist slow, +1.539 ns at shift and capture slow |
-| Hold, every corner | at least 0 | slow and typical pass in every mode (+0.252 ns, +0.081 ns); fast misses by 0.000182 ns (func, bist, capture) and 0.000205 ns (shift) on one endpoint, u_core.u_cand[0].u_macro/A_DIN[12] (r08: -0.159 ns on adc_data in the test modes) |
+| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | passes in every mode and corner: +0.111 ns at func and bist slow, +1.539 ns at shift and capture slow; TNS 0 |
+| Hold, every corner | at least 0 | passes in every mode and corner: +0.254 ns slow, +0.164 ns typical, +0.083 ns fast (r09: -0.0002 ns at fast on u_cand[0]'s A_DIN[12]) |
 | Output hold | at least 0 | passes |
 | Recovery and removal | at least 0 | pass |
 | Update latency | at most 899 cycles | 816 cycles (workload run of the bench, commit 8258cae) |
-| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 (synthesis, r00); 52,501 cells placed and routed (r09) |
-| Utilization over the L | 52% | 52.5% routed (948,309 um2 of cells and 950,103 um2 of macros over 3,613,891 um2), floorplan check, 45 of 45 |
+| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 (synthesis, r00); 52,506 cells placed and routed (r10) |
+| Utilization over the L | 52% | 52.5% routed (948,267 um2 of cells and 950,103 um2 of macros over 3,613,891 um2), floorplan check, 45 of 45 |
 | Outline | die_area_um2 7.65e6 to 7.80e6 | core 2,019 um, notch 672.80 um, die 2,779 um (7.72e6 um2), pad pitch 97.2 um |
 | Power, peak workload window | | 73.59 mW summed over sign-off's power table (macros 3.15 mW, pads 4.49 mW); the trace and model SRAMs are idle in this window (doc/power_integrity.rst) |
 | Static IR drop, peak workload | at most 2% at 1.25 times its power | 0.337% VDD (4.04 mV), 0.330% VSS at its power; 0.421% and 0.413% at 1.25 times (doc/power_integrity.rst) |
@@ -48,18 +51,24 @@ release bars allow nothing open, and top_layer stays open.
 | Current density at 1.25 times the workload | at most 70% of the LEF limit | 45.8% at worst (Metal1 rail, VSS, peak workload); 40.0% on the BIST workload (doc/power_integrity.rst) |
 | Global route | no overflow | 0 on every layer |
 | Router violations | none | 0 |
-| Electrical | no slew, capacitance or fanout miss | none at any corner, 37 of 37 (r08: one capacitance pin, 332.1 fF against 300) |
-| Clock-pin slew at typical | at most 150 ps | passes (r08: 177.4 ps on one sample-store leaf) |
-| Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 2.021 to 2.654 ns, 0.633 ns skew (runs/r09_clock_typ.txt) |
+| Electrical | no slew, capacitance or fanout miss | fails on one capacitance pin at slow in every mode: u_core.u_host_bridge.model_low_word[14]/Q, 303.9 fF against 300; no slew or fanout miss (r09: none) |
+| Clock-pin slew at typical | at most 150 ps | passes, 73.9 ps at worst |
+| Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 2.023 to 2.656 ns, 0.633 ns skew (runs/r10_clock_typ.txt) |
 | DRC | no error | 0 items counted by sign-off (main decks and density; the kit's extra rules left out). Not counted: 906 Pad.fR markers where the kit's bond pads meet their I/O cells, inside the pads' black boxes |
 | LVS | no error | passes every item, 26 of 26 (the macros, pads and fillers are black boxes, as the kit gives them) |
 | Antennas | none | sign-off's check passes |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 18 of 20 in control logic (five survivors under Open items) |
 | Coverage | 90% of lines and branches | passes |
-| make signoff wall time | at most 5 hours | about 4 h 56 min: 4:52:01 until the clock report's fault target stopped on a missing folder (since fixed), and 3:30 for the two targets after it, run by hand; CI and an ECO trial ran beside its routing (record r09) |
+| make signoff wall time | at most 5 hours | 4:27:55, every target run, with the release run and two ECO trials beside its sign-off (record r10) |
 
 Figures that rest on the SRAM macros' Liberty views are estimates, since
 the kit's SRAM models are abstract.
+
+The hand-off views (`make views`) were written from r10's layout and
+sign-off folders in r10's clone at commit 13dd2de, whose write_views.tcl
+leaves the board driving cell out of the Liberty models; the folder's
+MANIFEST.txt lists 33 files with their SHA-256 (record r10). None of them
+is committed.
 
 ## RTL freeze
 
@@ -133,28 +142,29 @@ Build output goes to build/, which may be a link to a cache folder.
 
 ## Open items
 
-Run r09 unless named. signoff/pending holds only routing:top_layer.
+Run r10 unless named. signoff/pending holds only routing:top_layer.
 
-- Hold at fast, one endpoint, u_core.u_host_bridge.host_cand_din[12] to
-  u_core.u_cand[0].u_macro/A_DIN[12] through place19263 (sg13g2_buf_1):
-  -0.000182 ns in func, bist and capture, -0.000205 ns in shift. The ECO's
-  last routing round read it at -0.003 ns, and ``repair_timing -hold`` then
-  left placement estimates on the path's nets and read +0.171 ns, so the
-  delay-cell mend passed it by. Commit c7e1984 reads the extraction again
-  before the mend: rerun on r09's last routing round (trial r09_eco9), it
-  put a delay cell there, and the routed result reads +0.230 ns on the
-  ECO's extraction at fast. No sign-off has run it; the next full build at
-  or after that commit decides it.
-  r08's three misses (test-mode hold on adc_data, one capacitance pin, one
-  clock leaf's slew) are closed in r09.
-- The kit's extra DRC rules have not run on r09's layout: they are left out
+- Capacitance at slow, one pin in every mode:
+  u_core.u_host_bridge.model_low_word[14]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+  drives 303.9 fF against 300 (1.3% over). Its net runs about 500 um from
+  the host bridge round the model SRAMs to place19148 (sg13g2_buf_1); no
+  ECO round changed it. The ECO's round 7 repair_design counted it within
+  its 15% margin (295.5 fF on the ECO's extraction) but plans buffers on
+  estimated wires and buffered 1 of 26 such nets, and the mend after it
+  took only pins over the limit. Commit 661c7a1 makes the mend buffer
+  every pin within the margin: rerun on r10's round 7 input (trial
+  r10_eco7, runs table), it added 26 buffers. No full build has run it;
+  the next one at or after that commit decides it.
+  r09's hold miss at u_cand[0]'s A_DIN[12] is closed in r10 (c7e1984):
+  hold is +0.083 ns at fast in every mode.
+- The kit's extra DRC rules have not run on r10's layout: they are left out
   of the main configuration for run time (their first part alone ran
   19,361 s on r05), and `make drc-every` runs them. On r06's layout (run
   r06_drc) parts 1 to 5 found 0 and part 0 did not finish.
 - routing:top_layer stays open: the limit counts the bond pads' TopMetal2
   ports (Sign-off, above).
 - The flow's own final database misses setup by 1.89 ns on the ECO's
-  extraction in r08 and r09 (the ECO stage closes it); the target for it
+  extraction in r08, r09 and r10 (the ECO stage closes it); the target for it
   (within 0.3 ns) is not met. Nets that repair touches are estimated from
   placement, and long nets that go round a macro come out much longer when
   routed: in trial r07h_eco2p the changed nets' extracted wire capacitance
@@ -164,12 +174,21 @@ Run r09 unless named. signoff/pending holds only routing:top_layer.
   candidate table draws almost all of the macro power and the trace SRAMs
   are idle, so the trace read-back that the requirements name for the peak
   workload is not in the window. The BIST workload, with every macro busy,
-  draws more (84.6 mW in r09) and its drop is 0.35%.
-- The release run (`signoff run signoff/ballina.toml --release`) was not
-  made: its bars allow nothing open, routing:top_layer stays open, and r09's
-  one hold miss would fail it too. A release needs a clean-checkout
-  `make signoff` at a commit that holds its record (runs/signoff.csv from
-  r09), then the release run: about 5 h 45 min together.
+  draws more (84.6 mW in r10) and its drop is 0.35%.
+- The kit's antenna deck in the stricter copy that 'signoff help closing'
+  gives (a driver joined only by a higher metal does not count) was run
+  once by hand on r09's GDS (runs/r09_antenna_strict.txt): three gates at
+  cumulative ratios of 200.2 to 205.2 against 200, two inside the candidate
+  table u_cand[0] and one at a command-sender clock gate, none over 220,
+  the ratio that the note says may stand. Sign-off's antenna check passes;
+  the deck is not part of make and was not run on r10.
+- Release 1.0 is not made. The release run (`signoff run
+  signoff/ballina.toml --release`, 77 minutes) ran on r10's layout in
+  r10's clone at 147f437 and ended SIGNOFF FAIL: routing:top_layer fails,
+  since a release admits no pending row, and electrical fails on the pin
+  above; the other 27 groups pass. A release needs that pin closed in a
+  new clean-checkout `make signoff`, and a top_layer limit that leaves out
+  the bond pads' ports.
 - The BIST gate-level simulation runs on Verilator, which takes no SDF; no
   slow- or fast-corner run with the final SDF was made.
 - Five of thirty drawn mutants survive. None can be seen by a test within
