@@ -184,7 +184,7 @@ Hand-off views
 ``make views VIEWS=...`` ran in r10's clone after it was brought to commit
 13dd2de (the Liberty models without the board driving cell, commit
 16d512d; nothing that make signoff reads changed), on r10's layout and
-sign-off folders: 1:54, 33 files listed in MANIFEST.txt (commit 13dd2de):
+sign-off folders: 1:54, 30 files listed in MANIFEST.txt (commit 13dd2de):
 the sealed and filled GDS, LEF, both netlists, the SDC of four modes, the
 Liberty model and SPEF of three corners, both workloads' IR results and
 current density, the power integrity page and the pad list.

@@ -67,7 +67,7 @@ the kit's SRAM models are abstract.
 The hand-off views (`make views`) were written from r10's layout and
 sign-off folders in r10's clone at commit 13dd2de, whose write_views.tcl
 leaves the board driving cell out of the Liberty models; the folder's
-MANIFEST.txt lists 33 files with their SHA-256 (record r10). None of them
+MANIFEST.txt lists 30 files with their size and SHA-256 (record r10). None of them
 is committed.
 
 ## RTL freeze
