@@ -245,11 +245,13 @@ the SRAM macros are estimates, because the kit's SRAM models are abstract.
 Use the figures of the release that you integrate, from its sign-off
 report, rather than those of an earlier run.
 
-Of the items open in run r09, one bears on integration:
+Of the items open in run r10, none bears on the chip's ports:
 
-- One internal hold path misses by 0.2 ps at the fast corner in every
-  mode: the host bridge's candidate-table write data bit 12 into the
-  candidate table SRAM. No port timing depends on it. The ``adc_data``
-  hold miss of the test modes in run r08 is closed in r09, so a tester
-  may change ``adc_data`` at the ``clk`` edge at the pins, as the
-  specification's tester timing gives.
+- One internal net misses its capacitance limit at the slow corner by
+  3.9 fF (303.9 fF against 300): the host bridge's model-table write data
+  bit 14. Timing passes on it in every mode and corner. Run r09's 0.2 ps
+  internal hold miss is closed in r10, and every mode meets hold at every
+  corner, so a tester may change ``adc_data`` at the ``clk`` edge at the
+  pins, as the specification's tester timing gives.
+- The release run on r10's layout ended SIGNOFF FAIL, on that net and on
+  the routing layer limit, which counts the bond pads' TopMetal2 ports.

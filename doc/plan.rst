@@ -598,11 +598,19 @@ tried and gave back, and in r09's last routing round it so read
 ``u_core.u_cand[0].u_macro/A_DIN[12]`` at +0.171 ns, where the extraction
 and sign-off gave -0.0002 ns at fast. Rerun on that round's input with the
 extraction read again, the mend put a delay cell there (+0.259 ns in the
-ECO's view); no full build has run it yet. Slew and capacitance misses that
+ECO's view); r10, the first full build with it, passed hold at every
+corner (+0.083 ns at fast). Slew and capacitance misses that
 ``repair_design`` leaves get a strong buffer (``sg13g2_buf_8``) beside the
 net's driver, or one (``sg13g2_buf_4``) beside an SRAM input pin whose limit
 is missed: ``repair_design`` buffers a net along the straight line between
-its pins, while a routed net that meets a macro goes round it. In r07h it
+its pins, while a routed net that meets a macro goes round it. In round 6
+the mend also takes every pin within the 15% capacitance margin, on the
+extraction read again after ``repair_design``: in r10 that round's
+``repair_design`` counted 26 nets within the margin and buffered one, and
+left ``u_core.u_host_bridge.model_low_word[14]``'s Q at 295.5 fF on the
+ECO's extraction, 500 um of wire round the model SRAMs, which sign-off
+read at 303.9 fF against 300. Rerun on r10's input, the mend added 26
+buffers (trial r10_eco7); no full build has run it yet. In r07h it
 left 95 of 103 slew misses on the routed extraction, among them nets from
 the channel above trace SRAMs T0 and T1 to the channel below T2 and T3,
 0.3 pF of wire round the pair on an ``sg13g2_a22oi_1``. Register clock
