@@ -603,17 +603,18 @@ corner (+0.083 ns at fast). Slew and capacitance misses that
 ``repair_design`` leaves get a strong buffer (``sg13g2_buf_8``) beside the
 net's driver, or one (``sg13g2_buf_4``) beside an SRAM input pin whose limit
 is missed: ``repair_design`` buffers a net along the straight line between
-its pins, while a routed net that meets a macro goes round it. In round 6
-the mend also takes every pin within the 15% capacitance margin, on the
-extraction read again after ``repair_design``: in r10 that round's
-``repair_design`` counted 26 nets within the margin and buffered one, and
-left ``u_core.u_host_bridge.model_low_word[14]``'s Q at 295.5 fF on the
-ECO's extraction, 500 um of wire round the model SRAMs, which sign-off
-read at 303.9 fF against 300. Rerun on r10's input, the mend added 26
-buffers (trial r10_eco7); no full build has run it yet. In r07h it
+its pins, while a routed net that meets a macro goes round it. In r07h it
 left 95 of 103 slew misses on the routed extraction, among them nets from
 the channel above trace SRAMs T0 and T1 to the channel below T2 and T3,
-0.3 pF of wire round the pair on an ``sg13g2_a22oi_1``. Register clock
+0.3 pF of wire round the pair on an ``sg13g2_a22oi_1``. In round 6 the
+mend also takes every pin within the 15% capacitance margin, on the
+extraction read again after ``repair_design``: in r10 that round's
+``repair_design`` counted 26 nets within the margin and buffered one, and
+left ``u_core.u_host_bridge.model_low_word[14]``'s Q at 295.5 fF, 500 um
+of wire round the model SRAMs; the wires that round 8 routed beside it
+added 8.4 fF, and sign-off read 303.9 fF against 300. Rerun on r10's
+input, the mend added 26 buffers (trial r10_eco7); no full build has run
+it yet. Register clock
 pins whose slew at the slow corner exceeds 0.15 ns get an ``sg13g2_buf_8``
 at the centre of those pins on their leaf net, which then drives only
 them (rounds 1 and 6). Sign-off holds clock-pin slew to 150 ps at the

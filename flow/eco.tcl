@@ -224,8 +224,9 @@ proc mend_hold {margin} {
 # routed net on its estimate: in r10's round 7 it found 26 nets within 15%
 # of their limits and buffered one, and left
 # u_core.u_host_bridge.model_low_word[14]$_DFFE_PN0P_/Q at 295.5 fF on the
-# ECO's extraction (its net runs 500 um round the model SRAMs), which
-# sign-off read at 303.9 fF against 300.
+# ECO's extraction (its net runs 500 um round the model SRAMs); the wires
+# that the last routing round put beside it added 8.4 fF, and the ECO's
+# last report and sign-off read 303.9 fF against 300.
 proc clamp_to_core {x y} {
   set core [[ord::get_db_block] getCoreArea]
   set x [expr {min(max($x, [$core xMin] + 5000), [$core xMax] - 5000)}]

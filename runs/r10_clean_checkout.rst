@@ -113,10 +113,13 @@ The capacitance pin's net, u_core.host_model_din[14], runs from the host
 bridge to place19148 (sg13g2_buf_1) some 500 um below, round the model
 SRAMs; no ECO round changed it. Round 7's ``repair_design -cap_margin 15``
 counted it among 26 nets within 15% of their limits, on the ECO's
-extraction (295.5 fF), but buffered only one of them: it plans its buffers
-on estimated wires, on which the net stays under the limit. The mend that
-follows repair_design took only pins over the limit itself. Sign-off's
-extraction reads the net 2.8% higher, over 300. Commit 661c7a1 makes that
+extraction of round 5's routed layout (295.5 fF), but buffered only one of
+them: it plans its buffers on estimated wires, on which the net stays under
+the limit. The mend that follows repair_design took only pins over the
+limit itself. Round 9's route and antenna repair of other nets then added
+8.4 fF to it, from the wires routed beside it (the net itself was not
+rerouted and has no diode): the ECO's own extraction after that round
+(round 10) reads 303.9 fF, as sign-off does. Commit 661c7a1 makes that
 mend buffer every pin within the margin, on the extraction read again
 after repair_design. Rerun on r10's round 7 input (trial r10_eco7, runs
 table), it found 44 pins within 15%, 22 of them the bond pads' (left

@@ -39,6 +39,7 @@ r09     7b845fe     ECO, sign-off     +0.277 ns      0.0 ns        -0.0002 ns   
 r09     c7e1984     ECO last round    not read       not read      +0.09 ns       0         not run    not read
 r10     147f437     ECO, sign-off     +0.111 ns      0.0 ns        +0.083 ns      0         0 (*)      1.898 mm2 (52.5%)
 r10     147f437     release run       +0.111 ns      0.0 ns        +0.083 ns      0         0 (*)      1.898 mm2 (52.5%)
+r10     661c7a1     ECO 2nd pass      +0.05 ns       0.0 ns        +0.04 ns       0         not run    not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -183,3 +184,18 @@ Notes on the rows:
   SIGNOFF FAIL, 27 groups pass; routing fails on top_layer, since a
   release admits no pending row, and electrical on the same pin. Release
   1.0 is not made.
+- Trial r10_eco7 (row "ECO 2nd pass" at 661c7a1) reran the ECO's second
+  pass (rounds 7 to 10) on r10's databases (its first pass's routed output
+  and extraction) with commit 661c7a1's mend of pins within the
+  capacitance margin. ECO reports on its own extraction, not sign-off
+  figures: round 7 found 44 pins within 15% of their capacitance limits,
+  22 of them the bond pads' (left alone), and added 26 buffers, one of
+  them on u_core.u_host_bridge.model_low_word[14]/Q; round 9 routed 168
+  nets and added 130 antenna diodes. On the routed result at slow: setup
+  +0.05 ns (the clk group +0.15 ns), hold +0.25 ns, no capacitance miss but
+  the bond pads' own, the highest other pin at 265.7 fF against 300. At
+  fast: shift-mode hold +0.04 ns (trace2's A_DIN[3]); in the functional
+  mode nothing misses but the scan-enable pins (SCE) of u_model0's read
+  register (-0.01 ns), which every sign-off mode holds constant. The
+  flow's capacitance-margin check was seen to fail (FLW-0974) when given a
+  margin of 100%, under which no pin lies outside it.

@@ -151,7 +151,9 @@ Run r10 unless named. signoff/pending holds only routing:top_layer.
   ECO round changed it. The ECO's round 7 repair_design counted it within
   its 15% margin (295.5 fF on the ECO's extraction) but plans buffers on
   estimated wires and buffered 1 of 26 such nets, and the mend after it
-  took only pins over the limit. Commit 661c7a1 makes the mend buffer
+  took only pins over the limit; the wires that the last routing round
+  put beside it then added 8.4 fF (the ECO's last report and sign-off
+  both read 303.9 fF). Commit 661c7a1 makes the mend buffer
   every pin within the margin: rerun on r10's round 7 input (trial
   r10_eco7, runs table), it added 26 buffers. No full build has run it;
   the next one at or after that commit decides it.
