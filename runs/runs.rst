@@ -40,6 +40,7 @@ r09     c7e1984     ECO last round    not read       not read      +0.09 ns     
 r10     147f437     ECO, sign-off     +0.111 ns      0.0 ns        +0.083 ns      0         0 (*)      1.898 mm2 (52.5%)
 r10     147f437     release run       +0.111 ns      0.0 ns        +0.083 ns      0         0 (*)      1.898 mm2 (52.5%)
 r10     661c7a1     ECO 2nd pass      +0.05 ns       0.0 ns        +0.04 ns       0         not run    not read
+r11     13c95b9     ECO, sign-off     +0.240 ns      0.0 ns        +0.044 ns      0         0 (*)      1.899 mm2 (52.5%)
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -199,3 +200,13 @@ Notes on the rows:
   register (-0.01 ns), which every sign-off mode holds constant. The
   flow's capacitance-margin check was seen to fail (FLW-0974) when given a
   margin of 100%, under which no pin lies outside it.
+- r11 is one ``make signoff`` in a fresh clone at commit 13c95b9,
+  unchanged while it ran (record r11), compared with r09's record (20 of
+  20 figures within its tolerance). Up to the flow's final database it
+  repeats r10; its ECO stage buffers every pin within the capacitance
+  margin (661c7a1). Sign-off: **SIGNOFF OPEN**, 28 groups pass and none
+  fails; routing is open only under its pending row (top_layer). Setup
+  and hold pass in every mode and corner (hold +0.044 ns at fast on
+  trace2's A_DIN[3]), no slew, capacitance or fanout miss at any corner
+  (r10's model_low_word[14] closed), clocks pass, DRC 0 and LVS 26 of 26.
+  make signoff took 3:31:46 and ran every target. (*) as r08.
