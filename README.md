@@ -9,7 +9,7 @@ for each module to the modulator. It is built in IHP SG13G2 at 120 MHz with a
 76-pad ring, an L-shaped core and seven SRAM macros, from SystemVerilog
 through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip, run r10](runs/routed.png)
+![Routed chip, run r11](runs/routed.png)
 
 The specification (Ballina-MPC specification), the ports, registers and
 protocols (Ballina-MPC interface) and the review table (Ballina-MPC design
@@ -17,58 +17,56 @@ review) are in doc/, with the pad list (Ballina-MPC pad list) and the integratio
 
 ## Targets and results
 
-The figures are from run r10: one `make signoff` in a fresh clone at
-commit 147f437 with an empty build folder, unchanged while it ran (record
-r10). Sign-off judged the ECO variant with every check but the kit's extra
+The figures are from run r11: one `make signoff` in a fresh clone at
+commit 13c95b9 with an empty build folder, unchanged while it ran (record
+r11). Sign-off judged the ECO variant with every check but the kit's extra
 DRC rules, and compared its figures with runs/signoff.csv (written by r09):
-20 of 20 within the record's tolerance. The release run
-(`signoff run signoff/ballina.toml --release`) ran on the same layout in
-the same clone. Figures that name r09 are from the run before (record r09).
+20 of 20 within the record's tolerance. Figures that name r10 or r09 are
+from the runs before (records r10 and r09).
 
-**The design is not signed off.** Run r10 ended SIGNOFF FAIL: 27 groups
-passed; electrical failed on one capacitance pin at slow,
-u_core.u_host_bridge.model_low_word[14]/Q at 303.9 fF against 300; routing
-is open under its pending row (top_layer, a limit that misstates the
-requirements: Sign-off, below). Setup and hold pass in every mode and
-corner; clocks, DRC (0 items), LVS, IR, power and antennas pass. The
-release run ended SIGNOFF FAIL on the same two items, so release 1.0 is not
-made. Commit 661c7a1 changes the ECO's capacitance mend for that pin; no
-full build has run it yet.
+**The design is not signed off: the verdict is SIGNOFF OPEN, not SIGNOFF
+PASS.** Run r11 ended SIGNOFF OPEN: 28 groups passed and none failed;
+routing is open only under its pending row (top_layer, a limit that
+misstates the requirements for a chip with a pad ring: Sign-off, below).
+Setup and hold pass in every mode and corner; there is no slew,
+capacitance or fanout miss at any corner; clocks, DRC (0 items), LVS, IR,
+power and antennas pass. r10's one capacitance miss is closed. A release
+run admits no pending row, so release 1.0 is not made (r10's release run
+failed on the same top_layer item).
 
-| Target | Specification | Measured (r10 unless named) |
+| Target | Specification | Measured (r11 unless named) |
 |---|---|---|
-| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | passes in every mode and corner: +0.111 ns at func and bist slow, +1.539 ns at shift and capture slow; TNS 0 |
-| Hold, every corner | at least 0 | passes in every mode and corner: +0.254 ns slow, +0.164 ns typical, +0.083 ns fast (r09: -0.0002 ns at fast on u_cand[0]'s A_DIN[12]) |
+| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | passes in every mode and corner: +0.240 ns at func and bist slow, +1.553 ns at shift and capture slow; TNS 0 |
+| Hold, every corner | at least 0 | passes in every mode and corner: +0.254 ns slow, +0.154 ns typical, +0.044 ns fast (trace2's A_DIN[3]; r10: +0.083 ns) |
 | Output hold | at least 0 | passes |
 | Recovery and removal | at least 0 | pass |
 | Update latency | at most 899 cycles | 816 cycles (workload run of the bench, commit 8258cae) |
-| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 (synthesis, r00); 52,506 cells placed and routed (r10) |
-| Utilization over the L | 52% | 52.5% routed (948,267 um2 of cells and 950,103 um2 of macros over 3,613,891 um2), floorplan check, 45 of 45 |
+| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 (synthesis, r00); 52,538 cells placed and routed (r11) |
+| Utilization over the L | 52% | 52.5% routed (948,969 um2 of cells and 950,103 um2 of macros over 3,613,891 um2), floorplan check, 45 of 45 |
 | Outline | die_area_um2 7.65e6 to 7.80e6 | core 2,019 um, notch 672.80 um, die 2,779 um (7.72e6 um2), pad pitch 97.2 um |
-| Power, peak workload window | | 73.59 mW summed over sign-off's power table (macros 3.15 mW, pads 4.49 mW); the trace and model SRAMs are idle in this window (doc/power_integrity.rst) |
-| Static IR drop, peak workload | at most 2% at 1.25 times its power | 0.337% VDD (4.04 mV), 0.330% VSS at its power; 0.421% and 0.413% at 1.25 times (doc/power_integrity.rst) |
-| Power and IR, BIST workload | second variant | 84.61 mW; 0.353% VDD, 0.324% VSS at its power; 0.442% and 0.405% at 1.25 times |
-| Current density at 1.25 times the workload | at most 70% of the LEF limit | 45.8% at worst (Metal1 rail, VSS, peak workload); 40.0% on the BIST workload (doc/power_integrity.rst) |
+| Power, peak workload window | | 73.60 mW summed over sign-off's power table (macros 3.15 mW, pads 4.49 mW); the trace and model SRAMs are idle in this window (doc/power_integrity.rst) |
+| Static IR drop, peak workload | at most 2% at 1.25 times its power | 0.337% VDD (4.04 mV), 0.331% VSS at its power; 0.421% and 0.413% at 1.25 times (doc/power_integrity.rst) |
+| Power and IR, BIST workload | second variant | 84.61 mW; 0.353% VDD, 0.324% VSS at its power; 0.441% and 0.405% at 1.25 times |
+| Current density at 1.25 times the workload | at most 70% of the LEF limit | 45.9% at worst (Metal1 rail, VSS, peak workload); 39.9% on the BIST workload (doc/power_integrity.rst) |
 | Global route | no overflow | 0 on every layer |
 | Router violations | none | 0 |
-| Electrical | no slew, capacitance or fanout miss | fails on one capacitance pin at slow in every mode: u_core.u_host_bridge.model_low_word[14]/Q, 303.9 fF against 300; no slew or fanout miss (r09: none) |
-| Clock-pin slew at typical | at most 150 ps | passes, 73.9 ps at worst |
-| Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 2.023 to 2.656 ns, 0.633 ns skew (runs/r10_clock_typ.txt) |
+| Electrical | no slew, capacitance or fanout miss | passes: no slew, capacitance or fanout miss at any corner (r10: one capacitance pin, model_low_word[14]/Q at 303.9 fF against 300, closed by 661c7a1) |
+| Clock-pin slew at typical | at most 150 ps | passes, 73.6 ps at worst |
+| Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 2.023 to 2.657 ns, 0.634 ns skew (runs/r11_clock_typ.txt) |
 | DRC | no error | 0 items counted by sign-off (main decks and density; the kit's extra rules left out). Not counted: 906 Pad.fR markers where the kit's bond pads meet their I/O cells, inside the pads' black boxes |
 | LVS | no error | passes every item, 26 of 26 (the macros, pads and fillers are black boxes, as the kit gives them) |
-| Antennas | none | sign-off's check passes |
+| Antennas | none | sign-off's check passes; the kit's stricter deck, run by hand, marks three gates at 200.2 to 205.2 against 200, none over 220 (runs/r11_antenna_strict.txt) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 18 of 20 in control logic (five survivors under Open items) |
 | Coverage | 90% of lines and branches | passes |
-| make signoff wall time | at most 5 hours | 4:27:55, every target run, with the release run and two ECO trials beside its sign-off (record r10) |
+| make signoff wall time | at most 5 hours | 3:31:46, every target run (record r11; r10: 4:27:55 with a release run and two trials beside it) |
 
 Figures that rest on the SRAM macros' Liberty views are estimates, since
 the kit's SRAM models are abstract.
 
-The hand-off views (`make views`) were written from r10's layout and
-sign-off folders in r10's clone at commit 13dd2de, whose write_views.tcl
-leaves the board driving cell out of the Liberty models; the folder's
-MANIFEST.txt lists 30 files with their size and SHA-256 (record r10). None of them
-is committed.
+The hand-off views (`make views`) were written from r11's layout and
+sign-off folders in r11's clone at commit 13c95b9; the folder's
+MANIFEST.txt lists 30 files with their size and SHA-256 (record r11). None
+of them is committed.
 
 ## RTL freeze
 
@@ -142,55 +140,50 @@ Build output goes to build/, which may be a link to a cache folder.
 
 ## Open items
 
-Run r10 unless named. signoff/pending holds only routing:top_layer.
+Run r11 unless named. signoff/pending holds only routing:top_layer.
 
-- Capacitance at slow, one pin in every mode:
-  u_core.u_host_bridge.model_low_word[14]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
-  drives 303.9 fF against 300 (1.3% over). Its net runs about 500 um from
-  the host bridge round the model SRAMs to place19148 (sg13g2_buf_1); no
-  ECO round changed it. The ECO's round 7 repair_design counted it within
-  its 15% margin (295.5 fF on the ECO's extraction) but plans buffers on
-  estimated wires and buffered 1 of 26 such nets, and the mend after it
-  took only pins over the limit; the wires that the last routing round
-  put beside it then added 8.4 fF (the ECO's last report and sign-off
-  both read 303.9 fF). Commit 661c7a1 makes the mend buffer
-  every pin within the margin: rerun on r10's round 7 input (trial
-  r10_eco7, runs table), it added 26 buffers. No full build has run it;
-  the next one at or after that commit decides it.
-  r09's hold miss at u_cand[0]'s A_DIN[12] is closed in r10 (c7e1984):
-  hold is +0.083 ns at fast in every mode.
-- The kit's extra DRC rules have not run on r10's layout: they are left out
+- routing:top_layer stays open: the limit counts the bond pads' TopMetal2
+  ports (Sign-off, above). It is the only item between r11 and SIGNOFF
+  PASS, and a release run fails on it, since a release admits no pending
+  row.
+- The flow's own final database misses setup by 1.89 ns (TNS -6.65 ns) on
+  the ECO's extraction in r08 to r11 (the ECO stage closes it); the
+  target for it (within 0.3 ns) is not met in any clean-checkout run. The
+  cause, found on r10's layout (probe r10_rc, runs table): the platform's
+  wire estimate takes Metal5 at 0.0857 fF/um, half of what the kit's
+  extraction gives on this design (0.175 fF/um), and the global route puts
+  the long nets round the macros on Metal5, so the repair after global
+  routing saw them at half their capacitance (r10's worst path: two nets
+  estimated at 141 and 146 fF, extracted at 250 and 259 fF). Layer
+  capacitances fitted to the extraction (flow/layer_rc.tcl, with
+  scripts/fit_layer_rc.py) are in the flow behind `BALLINA_LAYER_RC=fitted`,
+  off by default, because no clean-checkout sign-off has run with them
+  (trials r10_rc1 and r10_rc2, runs table).
+- Hold at fast is +0.044 ns at worst (trace2's A_DIN[3]), less margin than
+  r10's +0.083 ns; it passes.
+- The kit's extra DRC rules have not run on r11's layout: they are left out
   of the main configuration for run time (their first part alone ran
   19,361 s on r05), and `make drc-every` runs them. On r06's layout (run
   r06_drc) parts 1 to 5 found 0 and part 0 did not finish.
-- routing:top_layer stays open: the limit counts the bond pads' TopMetal2
-  ports (Sign-off, above).
-- The flow's own final database misses setup by 1.89 ns on the ECO's
-  extraction in r08, r09 and r10 (the ECO stage closes it); the target for it
-  (within 0.3 ns) is not met. Nets that repair touches are estimated from
-  placement, and long nets that go round a macro come out much longer when
-  routed: in trial r07h_eco2p the changed nets' extracted wire capacitance
-  was 2.4 times their estimate. Scaling the estimates by that ratio made
-  the ECO's result worse (trial r07h_eco2s).
 - The peak workload's power window covers the lane's run; in it the
   candidate table draws almost all of the macro power and the trace SRAMs
   are idle, so the trace read-back that the requirements name for the peak
   workload is not in the window. The BIST workload, with every macro busy,
-  draws more (84.6 mW in r10) and its drop is 0.35%.
+  draws more (84.6 mW in r11) and its drop is 0.35%.
 - The kit's antenna deck in the stricter copy that 'signoff help closing'
   gives (a driver joined only by a higher metal does not count) was run
-  once by hand on r09's GDS (runs/r09_antenna_strict.txt): three gates at
-  cumulative ratios of 200.2 to 205.2 against 200, two inside the candidate
-  table u_cand[0] and one at a command-sender clock gate, none over 220,
-  the ratio that the note says may stand. Sign-off's antenna check passes;
-  the deck is not part of make and was not run on r10.
-- Release 1.0 is not made. The release run (`signoff run
-  signoff/ballina.toml --release`, 77 minutes) ran on r10's layout in
-  r10's clone at 147f437 and ended SIGNOFF FAIL: routing:top_layer fails,
-  since a release admits no pending row, and electrical fails on the pin
-  above; the other 27 groups pass. A release needs that pin closed in a
-  new clean-checkout `make signoff`, and a top_layer limit that leaves out
-  the bond pads' ports.
+  by hand on r09's and r11's GDS (runs/r09_antenna_strict.txt,
+  runs/r11_antenna_strict.txt): the same three gates at cumulative ratios
+  of 200.2 to 205.2 against 200, two inside the candidate table u_cand[0]
+  and one at a command-sender clock gate, none over 220, the ratio that
+  the note says may stand. Sign-off's antenna check passes; the deck is
+  not part of make.
+- Release 1.0 is not made. r10's release run (`signoff run
+  signoff/ballina.toml --release`, 77 minutes) ended SIGNOFF FAIL on
+  routing:top_layer, since a release admits no pending row, and on the
+  capacitance pin that r11 has closed. No release run was made on r11,
+  whose sign-off left only top_layer open. A release needs a top_layer
+  limit that leaves out the bond pads' ports.
 - The BIST gate-level simulation runs on Verilator, which takes no SDF; no
   slow- or fast-corner run with the final SDF was made.
 - Five of thirty drawn mutants survive. None can be seen by a test within
