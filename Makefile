@@ -9,7 +9,7 @@ SIGNOFF := signoff run signoff/ballina.toml
 
 
 .PHONY: all cases bench mutants early ci-checks ci-layout current-density current-density-fault clock-report clock-report-fault drc-every pads synth floorplan global-place place cts route gds \
-  check-floorplan image signoff signoff-full signoff-bist power-report views clean
+  check-floorplan image signoff signoff-full signoff-bist power-report views layer-rc-fit clean
 
 all: gds
 
@@ -183,6 +183,16 @@ power-report:
 	python3 scripts/power_report.py --run $(POWER_RUN) --peak $(SIGNOFF_DIR) --bist $(SIGNOFF_BIST_DIR) \
 	  --peak-density $(POWER_DIR)/current_density_peak.txt --bist-density $(POWER_DIR)/current_density_bist.txt \
 	  --out $(POWER_DOC)
+
+# Fit the layer capacitances of flow/layer_rc.tcl
+# scripts/fit_layer_rc.py fits each routed net's capacitance in the ECO's
+# first slow extraction (scaled by 1.12, as sign-off's slow corner) to its
+# wire length per layer on the flow's own routed database, and prints the
+# nominal figures that flow/layer_rc.tcl holds (fitted on r10's layout).
+LAYER_RC_ODB  ?= $(BALLINA_RESULTS)/6_final.odb
+LAYER_RC_SPEF ?= $(BALLINA_SIGNED)/6_0_eco1_slow.spef
+layer-rc-fit:
+	openroad -python -no_init -exit scripts/fit_layer_rc.py $(LAYER_RC_ODB) $(LAYER_RC_SPEF) 1.12
 
 # Write the hand-off views
 # The folder is written afresh, so that MANIFEST.txt lists only this run's

@@ -537,6 +537,18 @@ overflow left after 15 global-route iterations was a clock net from a leaf
 buffer in the strip under model macro M0 to registers above it. The strip
 now has a placement blockage and carries only the bottom pads' routes.
 
+That repair reads the wires with the platform's layer figures. Its
+capacitance for Metal5 (0.0857 fF/um) is half of what the kit's extraction
+gives on this design (0.175 fF/um, fitted over 22,310 routed nets of r10 by
+``scripts/fit_layer_rc.py``), and the global route puts the long nets round
+the macros on Metal5: the repair ended at +0.093 ns on its estimates in
+r08 to r11, and the routed extraction of the same database read -1.89 ns.
+``flow/layer_rc.tcl`` replaces the layer capacitances by the fit, scaled
+per corner as sign-off scales its extraction; with it (trial r10_rc2, from
+r10's tree) the repair ended at -0.02 ns on its estimates and the routed
+extraction read -0.22 ns. It is off by default (``BALLINA_LAYER_RC=fitted``
+turns it on) until a clean-checkout sign-off has run with it.
+
 The routed layout is then repaired by ``flow/eco.tcl`` in rounds of one
 session each, with one corner and one mode loaded, since with two corners in
 one session the generated clocks' latency mixes them. Each round reads an
@@ -613,8 +625,8 @@ extraction read again after ``repair_design``: in r10 that round's
 left ``u_core.u_host_bridge.model_low_word[14]``'s Q at 295.5 fF, 500 um
 of wire round the model SRAMs; the wires that round 8 routed beside it
 added 8.4 fF, and sign-off read 303.9 fF against 300. Rerun on r10's
-input, the mend added 26 buffers (trial r10_eco7); no full build has run
-it yet. Register clock
+input, the mend added 26 buffers (trial r10_eco7); r11, the first full
+build with it, has no capacitance miss. Register clock
 pins whose slew at the slow corner exceeds 0.15 ns get an ``sg13g2_buf_8``
 at the centre of those pins on their leaf net, which then drives only
 them (rounds 1 and 6). Sign-off holds clock-pin slew to 150 ps at the

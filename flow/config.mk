@@ -64,6 +64,16 @@ export PDN_TCL             = $(BALLINA_FLOW_DIR)/power_grid.tcl
 export POST_PDN_TCL        = $(BALLINA_FLOW_DIR)/supply_pads.tcl
 export MACRO_PLACE_HALO    = 10 10
 
+# Wire estimates
+# BALLINA_LAYER_RC=fitted takes layer capacitances fitted to the kit's
+# extraction on this design (layer_rc.tcl), since the platform's figure for
+# Metal5 is half of it and the repair after global routing then misjudges
+# the long nets round the macros. Off by default: runs r08 to r11 and their
+# sign-off used the platform's file.
+ifeq ($(BALLINA_LAYER_RC),fitted)
+export LAYER_PARASITICS_FILE = $(BALLINA_FLOW_DIR)/layer_rc.tcl
+endif
+
 # Placement
 # Chains are stitched by location once cells have their global places.
 export PLACE_DENSITY = 0.55
