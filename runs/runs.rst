@@ -40,6 +40,8 @@ r09     c7e1984     ECO last round    not read       not read      +0.09 ns     
 r10     147f437     ECO, sign-off     +0.111 ns      0.0 ns        +0.083 ns      0         0 (*)      1.898 mm2 (52.5%)
 r10     147f437     release run       +0.111 ns      0.0 ns        +0.083 ns      0         0 (*)      1.898 mm2 (52.5%)
 r10     661c7a1     ECO 2nd pass      +0.05 ns       0.0 ns        +0.04 ns       0         not run    not read
+r10     trial       flow DB, rc1      +0.10 ns       0.0 ns        not repaired   0         not run    not read
+r10     f5be4bc     flow DB, rc2      -0.22 ns       -0.22 ns      not repaired   0         not run    not read
 r11     13c95b9     ECO, sign-off     +0.240 ns      0.0 ns        +0.044 ns      0         0 (*)      1.899 mm2 (52.5%)
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
@@ -210,3 +212,36 @@ Notes on the rows:
   trace2's A_DIN[3]), no slew, capacitance or fanout miss at any corner
   (r10's model_low_word[14] closed), clocks pass, DRC 0 and LVS 26 of 26.
   make signoff took 3:31:46 and ran every target. (*) as r08.
+- Probe r10_rc and trials r10_rc1 and r10_rc2 (rows "flow DB") look at the
+  flow's own final database, which read -1.89 ns of setup at func slow on
+  the ECO's extraction in r08 to r11 while the repair after global routing
+  had ended at +0.093 ns on its own estimates. The probe loaded r10's
+  5_1_grt.odb with the global route's parasitics and then the ECO's slow
+  extraction of r10's routed layout: over the 531 nets on the 20 worst
+  paths the two agree in sum (ratio 0.98), but the worst path's two long
+  nets (from _46999_, an sg13g2_o21ai_1, and _47180_, an sg13g2_xnor2_1)
+  read 141 and 146 fF on the estimate and 250 and 259 fF extracted. Their
+  guides lie mostly on Metal5. A least-squares fit of the extracted
+  capacitance of r10's 22,310 routed nets longer than 20 um to their wire
+  length per layer (scripts/fit_layer_rc.py) gives 0.126, 0.157, 0.160 and
+  0.175 fF/um for Metal2 to Metal5 at nominal, where the platform's file
+  gives 0.169, 0.183, 0.166 and 0.0857. Both trials ran global route with
+  its repair and detailed route from r10's 4_cts.odb, on 4 threads beside
+  r11, and were judged by the ECO's slow extraction and report of the
+  routed database (ECO figures, not sign-off's; hold is not repaired in
+  the flow, as in r10).
+  Trial r10_rc1 set the fitted capacitances with set_layer_rc but without
+  -resistance, which set_layer_rc takes as zero: its estimates had no wire
+  resistance on Metal2 to Metal5, its repair after global routing ended at
+  -0.17 ns, the routed database read +0.10 ns (38 slew and 22 capacitance
+  misses at slow), and the finish stage's IR report then stopped on
+  PSM-0021 (zero layer resistance). flow/layer_rc.tcl at f5be4bc keeps the
+  platform's resistance for each layer.
+  Trial r10_rc2 ran that file: repair_design added 383 buffers where r10's
+  added 263, repair_timing ended at -0.02 ns on the estimates, and the
+  routed database read -0.22 ns at one endpoint (u_core.u_lane[0].excess_s10[16],
+  TNS -0.22 ns), with 31 slew and 18 capacitance misses at slow, the
+  latter the bond pads' (r11's flow database: -1.89 ns, TNS -6.65 ns, 69
+  and 70). The target, within 0.3 ns of zero, is met in this trial; no
+  clean-checkout run has used the file, so it is off by default
+  (``BALLINA_LAYER_RC=fitted``).

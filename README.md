@@ -129,6 +129,7 @@ Python 3.
 | `make clock-report` | insertion delay and skew per clock and sink kind at each corner, on sign-off's extraction; fails when the typical corner misses the plan's targets |
 | `make drc-every` | sign-off's drc group with every deck, the kit's extra rules included (several hours) |
 | `make pads` | regenerates doc/pads.rst, the pad list, from the pad ring's table |
+| `make layer-rc-fit` | fits the layer capacitances of flow/layer_rc.tcl to the ECO's first slow extraction of the flow's routed layout; `BALLINA_LAYER_RC=fitted` makes the flow read that file (off by default) |
 | `make congestion-map` | the global route's congestion map of the channel mouths and buses, as PNGs and a table |
 | `make ci-checks` | the test command that CI runs |
 
