@@ -245,13 +245,13 @@ the SRAM macros are estimates, because the kit's SRAM models are abstract.
 Use the figures of the release that you integrate, from its sign-off
 report, rather than those of an earlier run.
 
-Of the items open in run r10, none bears on the chip's ports:
-
-- One internal net misses its capacitance limit at the slow corner by
-  3.9 fF (303.9 fF against 300): the host bridge's model-table write data
-  bit 14. Timing passes on it in every mode and corner. Run r09's 0.2 ps
-  internal hold miss is closed in r10, and every mode meets hold at every
-  corner, so a tester may change ``adc_data`` at the ``clk`` edge at the
-  pins, as the specification's tester timing gives.
-- The release run on r10's layout ended SIGNOFF FAIL, on that net and on
-  the routing layer limit, which counts the bond pads' TopMetal2 ports.
+Run r11 (*r11: make signoff from a clean checkout with the ECO's
+capacitance-margin mend*) ended SIGNOFF OPEN: no check failed, and the one
+item open is the routing layer limit, which counts the bond pads'
+TopMetal2 ports. Setup and hold pass in every mode and corner, and there is
+no slew, capacitance or fanout miss, so a tester may change ``adc_data`` at
+the ``clk`` edge at the pins, as the specification's tester timing gives.
+The worst hold at the fast corner is +0.044 ns, inside the die (trace SRAM
+T2's data input). A release run admits no open item, so no release has
+been made: the routing layer limit has to leave out the bond pads' ports
+first.
