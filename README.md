@@ -32,7 +32,7 @@ Setup and hold pass in every mode and corner; there is no slew,
 capacitance or fanout miss at any corner; clocks, DRC (0 items), LVS, IR,
 power and antennas pass. r10's one capacitance miss is closed. A release
 run admits no pending row, so release 1.0 is not made (r10's release run
-failed on the same top_layer item).
+failed on top_layer and on the capacitance pin that r11 has closed).
 
 | Target | Specification | Measured (r11 unless named) |
 |---|---|---|
