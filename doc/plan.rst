@@ -547,7 +547,9 @@ r08 to r11, and the routed extraction of the same database read -1.89 ns.
 per corner as sign-off scales its extraction; with it (trial r10_rc2, from
 r10's tree) the repair ended at -0.02 ns on its estimates and the routed
 extraction read -0.22 ns. It is off by default (``BALLINA_LAYER_RC=fitted``
-turns it on) until a clean-checkout sign-off has run with it.
+turns it on): on that database the ECO stage's second-pass setup repair
+built a chain of 43 ``sg13g2_buf_1`` on one path, which read -2.25 ns once
+routed (trial r10_rc2_eco), and no clean-checkout sign-off has run with it.
 
 The routed layout is then repaired by ``flow/eco.tcl`` in rounds of one
 session each, with one corner and one mode loaded, since with two corners in

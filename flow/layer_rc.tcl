@@ -5,7 +5,9 @@
 # sign-off has run with it. Trial r10_rc2 (runs table) ran global and
 # detailed routing with it from r10's tree: the flow's own routed database
 # read -0.22 ns of setup at func slow on the ECO's extraction, where r10's
-# read -1.89 ns.
+# read -1.89 ns. The ECO stage on that database (trial r10_rc2_eco) ended
+# at -2.25 ns, on a chain of 43 buffers that its second pass's setup repair
+# built on one path, so the file is not yet the flow's default.
 #
 # The kit's flow file (the platform's setRC.tcl) is read first, for its
 # wire and via figures. Each routing layer's capacitance is then replaced

@@ -42,6 +42,7 @@ r10     147f437     release run       +0.111 ns      0.0 ns        +0.083 ns    
 r10     661c7a1     ECO 2nd pass      +0.05 ns       0.0 ns        +0.04 ns       0         not run    not read
 r10     trial       flow DB, rc1      +0.10 ns       0.0 ns        not repaired   0         not run    not read
 r10     f5be4bc     flow DB, rc2      -0.22 ns       -0.22 ns      not repaired   0         not run    not read
+r10     f5be4bc     ECO on rc2        -2.25 ns       -45.42 ns     +0.23 ns       0         not run    not read
 r11     13c95b9     ECO, sign-off     +0.240 ns      0.0 ns        +0.044 ns      0         0 (*)      1.899 mm2 (52.5%)
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
@@ -245,3 +246,17 @@ Notes on the rows:
   and 70). The target, within 0.3 ns of zero, is met in this trial; no
   clean-checkout run has used the file, so it is off by default
   (``BALLINA_LAYER_RC=fitted``).
+  Trial r10_rc2_eco (row "ECO on rc2") ran the ECO stage (``make
+  flow-eco``, 8 threads, flow/eco.tcl unchanged) on that routed database
+  after the flow's finish stage. ECO reports, not sign-off figures: round
+  1 needed 6 slew buffers where r11's needed 72, and round 6 read -0.51 ns
+  (TNS -2.49 ns) where r11's read -1.48 ns (TNS -12.27 ns). Round 7's
+  repair_timing, on placement estimates for the nets it changes, then
+  inserted 52 buffers and ended at -0.075 ns; among them is a chain of 43
+  sg13g2_buf_1 in series (rebuffer22848 to rebuffer22884 and others) on
+  the path to u_core.u_lane[0].excess_s10[6]. Routed and extracted (round
+  10), that path reads -2.25 ns and the stage -45.42 ns of TNS at slow,
+  with hold +0.23 ns at slow. r11's round 7 inserted 4 buffers. The
+  fitted file therefore stays off by default: with it, the ECO's second
+  pass needs its setup repair kept from building such chains before a
+  clean-checkout run can use it. No sign-off ran on this trial.

@@ -158,8 +158,11 @@ Run r11 unless named. signoff/pending holds only routing:top_layer.
   estimated at 141 and 146 fF, extracted at 250 and 259 fF). Layer
   capacitances fitted to the extraction (flow/layer_rc.tcl, with
   scripts/fit_layer_rc.py) are in the flow behind `BALLINA_LAYER_RC=fitted`,
-  off by default, because no clean-checkout sign-off has run with them
-  (trials r10_rc1 and r10_rc2, runs table).
+  off by default: with them the flow's own routed database read -0.22 ns
+  (trial r10_rc2), but the ECO stage run on that database then built a
+  chain of 43 sg13g2_buf_1 in its second pass's setup repair, which reads
+  -2.25 ns once routed (trial r10_rc2_eco, ECO figures). No clean-checkout
+  sign-off has run with the file (runs table).
 - Hold at fast is +0.044 ns at worst (trace2's A_DIN[3]), less margin than
   r10's +0.083 ns; it passes.
 - The kit's extra DRC rules have not run on r11's layout: they are left out
