@@ -16,5 +16,27 @@ $macro setPlacementStatus FIRM
 # Move a cell into the notch
 set cell [lindex [$block getInsts] 5000]
 $cell setLocation [expr {2000 * $dbu}] [expr {600 * $dbu}]
-puts "bad_floorplan: flipped u_trace0, moved [$cell getName] into the notch"
+
+# Route a signal net over TopMetal1
+# The check then also holds utilization to the routed tolerance, since the
+# design now has a wire, and fails it.
+set net ""
+foreach candidate [$block getNets] {
+  if {![$candidate isSpecial] && [$candidate getSigType] eq "SIGNAL" && [llength [$candidate getITerms]] >= 2} {
+    set net $candidate
+    break
+  }
+}
+set old_wire [$net getWire]
+if {$old_wire ne "NULL" && $old_wire ne ""} {
+  odb::dbWire_destroy $old_wire
+}
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer TopMetal1] ROUTED
+$encoder addPoint [expr {1000 * $dbu}] [expr {1500 * $dbu}]
+$encoder addPoint [expr {1100 * $dbu}] [expr {1500 * $dbu}]
+$encoder end
+puts "bad_floorplan: flipped u_trace0, moved [$cell getName] into the notch, routed [$net getName] on TopMetal1"
 write_db $::env(BALLINA_BAD)

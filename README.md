@@ -26,8 +26,8 @@ from the runs before (records r10 and r09).
 
 **The design is not signed off: the verdict is SIGNOFF OPEN, not SIGNOFF
 PASS.** Run r11 ended SIGNOFF OPEN: 28 groups passed and none failed;
-routing is open only under its pending row (top_layer, a limit that
-misstates the requirements for a chip with a pad ring: Sign-off, below).
+routing is open only under its pending row (top_layer, a 'tool:' row: the
+check counts the bond pads of the pad ring, Sign-off, below).
 Setup and hold pass in every mode and corner; there is no slew,
 capacitance or fanout miss at any corner; clocks, DRC (0 items), LVS, IR,
 power and antennas pass. r10's one capacitance miss is closed. A release
@@ -84,17 +84,24 @@ release of over 10,000 cells does: on r05's full run their first part alone
 ran 19,361 s on one core. `make drc-every` runs the drc group with every
 deck, the extra rules included, through signoff/ballina_decks.toml.
 
-No item is open for a fault of the command itself ('tool:' rows). One limit
-misstates the requirements for a chip with a pad ring, and stays open in
-signoff/pending with that reason:
+The only open item is a fault of the command itself, a 'tool:' row in
+signoff/pending. **The design is not signed off**, because the verdict is
+SIGNOFF OPEN and not SIGNOFF PASS. The release goes on with that row open.
 
-- routing:top_layer (Metal5) counts the chip's 56 signal ports, which are
-  the bond pads' TopMetal2 shapes of the kit's I/O cells (PAD-0116); ports
-  count too ('signoff help layout', routing). The requirements put signals
-  on Metal1 to Metal5 and the grid on TopMetal1 and TopMetal2. No signal
-  wire is routed above Metal5 (wire_length_TopMetal1_um and
-  wire_length_TopMetal2_um are 0 in sign-off's figures), and the floorplan
-  check's routing:layers (scripts/check_floorplan.tcl) stands in.
+- routing:top_layer (Metal5) counts a chip's ports as signal geometry
+  ('signoff help layout', routing: ports count too), and the command has no
+  setting that leaves out a pad ring's bond pads. The 56 nets that it lists
+  are the chip's 56 signal ports, the bond pads' TopMetal2 shapes of the
+  kit's I/O cells (PAD-0116). No signal wire runs above Metal5
+  (wire_length_TopMetal1_um and wire_length_TopMetal2_um are 0 in
+  sign-off's figures). The limit is the specification's (signals on Metal1
+  to Metal5, the grid on TopMetal1 and TopMetal2) and stands as locked.
+- The floorplan check's routing:layers (scripts/check_floorplan.tcl) stands
+  in. It reads every signal wire of the routed database and fails on any
+  segment above Metal5. It is seen to fail in `make ci-checks`: the damaged
+  copy of the placed design (tests/faults/bad_floorplan.tcl) carries a
+  signal wire on TopMetal1, and the fault target requires FAIL lines for
+  routing:layers, macros:trace0 and notch:cells.
 
 The design is flat, so there is no flat-timing script across levels. The
 project's own checks, each seen to fail once on a damaged input, are the
@@ -143,8 +150,9 @@ Build output goes to build/, which may be a link to a cache folder.
 
 Run r11 unless named. signoff/pending holds only routing:top_layer.
 
-- routing:top_layer stays open: the limit counts the bond pads' TopMetal2
-  ports (Sign-off, above). It is the only item between r11 and SIGNOFF
+- routing:top_layer stays open as a 'tool:' row: the command counts the
+  bond pads' TopMetal2 ports (Sign-off, above), and routing:layers of the
+  floorplan check stands in. It is the only item between r11 and SIGNOFF
   PASS, and a release run fails on it, since a release admits no pending
   row.
 - The flow's own final database misses setup by 1.89 ns (TNS -6.65 ns) on
@@ -186,8 +194,7 @@ Run r11 unless named. signoff/pending holds only routing:top_layer.
   signoff/ballina.toml --release`, 77 minutes) ended SIGNOFF FAIL on
   routing:top_layer, since a release admits no pending row, and on the
   capacitance pin that r11 has closed. No release run was made on r11,
-  whose sign-off left only top_layer open. A release needs a top_layer
-  limit that leaves out the bond pads' ports.
+  whose sign-off left only top_layer open.
 - The BIST gate-level simulation runs on Verilator, which takes no SDF; no
   slow- or fast-corner run with the final SDF was made.
 - Five of thirty drawn mutants survive. None can be seen by a test within
