@@ -26,8 +26,10 @@ R3     high      MISO launched on the falling edge leaves        MISO launched o
 R4     high      BIST started mid-update switches every macro    BIST accepted only with the engine stopped      ``test=bist``
                  to its BIST port, and the sender streams        and the sender on safe frames, otherwise
                  commands built from March data                  refused and flagged
-R5     high      BIST on eight macros draws about 61 mW, and a   Power window on the lanes' active cycles,       ``test=workload`` window figures,
-                 whole-run average undercounts the lanes         BIST workload as a second power and IR variant  ``test=bist`` as the second workload
+R5     high      BIST on eight macros draws about 61 mW, and a   Power window where the lane, the model and      ``test=workload`` window figures,
+                 whole-run average undercounts the lanes         trace macros and both links overlap with the    ``test=bist`` as the second workload
+                                                                 trace read back, BIST workload as a second
+                                                                 power and IR variant
 R6     high      Three or four right-edge slots lie above the    Right-edge signal pads take the highest slots,  floorplan check script, global route
                  trace column against nine signal pads           a corridor in the core margin free of vias
 R7     medium    A 90 um channel has 428 tracks against about    140 um channels, mask buses tied at the pins    global route congestion map

@@ -318,9 +318,16 @@ def case_workload():
     bins = [rng.randint(16, 27) for _ in range(model.MODULES)]
     standard_load(case, [[b] for b in bins])
     add_checks(case, 6)
-    frames = [case.add_frame(random_frame(rng, bins)) for _ in range(8)]
-    results = chain(case, frames, [safe] * model.MODULES)
-    assert all(result["infeasible"] == 0 for result in results), "workload must stay feasible"
+    frames = [case.add_frame(random_frame(rng, bins)) for _ in range(11)]
+    steady = chain(case, frames[:7], [safe] * model.MODULES)
+
+    # Peak segment: frame 6 comes late, so frame 7 starts before record 6 is
+    # sent, record 6 is sent during update 7, and record 8 replaces record 7
+    peak_7 = case.add_update(frames[7], steady[5]["commands"])
+    peak_8 = case.add_update(frames[8], steady[6]["commands"])
+    chain(case, frames[9:], peak_8["commands"])
+    assert peak_7["commands"] != peak_8["commands"]
+    assert all(result["infeasible"] == 0 for result in case.updates), "workload must stay feasible"
     return case
 
 

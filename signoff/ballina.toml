@@ -10,8 +10,8 @@ work = "flow"
 variant = "eco"
 stage = "6_final"
 power_run = "test=workload"
-power_from = "lanes_from_ns"
-power_to = "lanes_to_ns"
+power_from = "peak_from_ns"
+power_to = "peak_to_ns"
 
 [files]
 synth = "build/$work/results/ihp-sg13g2/ballina/base/1_2_yosys.v"

@@ -263,6 +263,7 @@ module ballina_tb;
   bit spi_aborted = 1'b0;
   int spi_transfers = 0;
   real spi_sample_time;
+  real spi_edge_times [$];
 
   task automatic spi_transfer(input bit read, input logic [14:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, input int stop_after, input bit no_gap);
@@ -289,6 +290,7 @@ module ballina_tb;
       end
       miso = spi_miso;
       spi_sclk = 1'b1;
+      if (sram_access::logging) spi_edge_times.push_back($realtime);
       if (edge_number == 16) spi_sample_time = $realtime;
       if (read && edge_number >= 25) begin
         read_data = {read_data[30:0], miso};
@@ -309,6 +311,7 @@ module ballina_tb;
     spi_mosi = 1'b0;
     spi_busy = 1'b0;
     spi_transfers++;
+
     if (!no_gap) #(SPI_GAP_NS);
   endtask
 
@@ -343,6 +346,8 @@ module ballina_tb;
   int adc_index;
   int adc_done_count = 0;
   real adc_last_word_time;
+  real adc_first_word_time;
+  real adc_word_times [$];
 
   // Drive one link word after a link clock edge
   // In test mode the receiver runs on clk, so words then follow clk.
@@ -366,6 +371,8 @@ module ballina_tb;
     if (adc_active) begin
       adc_frame = adc_mark_now && adc_index == 0;
       adc_data = frame_word(adc_frame_now, adc_index)[15:0];
+      if (adc_index == 0) adc_first_word_time = $realtime;
+      if (sram_access::logging) adc_word_times.push_back($realtime);
       adc_index++;
     end else begin
       adc_frame = 1'b0;
@@ -394,6 +401,8 @@ module ballina_tb;
   // Command link monitor
   int rx_count = 0;
   real rx_start [MAX_FRAMES];
+  real rx_end [MAX_FRAMES];
+  real beat_times [$];
   int rx_beats [MAX_FRAMES];
   logic [26:0] rx_command [MAX_FRAMES][MODULES];
   int monitor_beat = -1;
@@ -437,6 +446,8 @@ module ballina_tb;
           rx_command[monitor_frame][m] = word[26:0];
           last_sent[m] = word[26:0];
         end
+        if (sram_access::logging) beat_times.push_back($realtime);
+        rx_end[monitor_frame] = $realtime;
         monitor_beat++;
         rx_beats[monitor_frame] = monitor_beat;
         if (monitor_beat == 2 * MODULES) monitor_beat = -1;
@@ -864,11 +875,111 @@ module ballina_tb;
     return count;
   endfunction
 
-  // Run 1: sustained peak workload
+  // Peak window of the workload
+  // Every macro but the candidate table is named by its instance.
+  localparam int PEAK_MACROS = 7;
+
+  function automatic string peak_macro(input int k);
+    case (k)
+      0: return "cand0";
+      1: return "model0";
+      2: return "model1";
+      3: return "trace0";
+      4: return "trace1";
+      5: return "trace2";
+      default: return "trace3";
+    endcase
+  endfunction
+
+  // Frame 6's first word comes 6,420 ns into its half-cycle, so that the
+  // sync edge after next falls about 40 ns before frame 8's first word. Each
+  // full-rate frame completes about 45 ns after the update before it ends:
+  // the run passes from 15 to 85 ns, since below that the frame is held
+  // (update_overrun) and above it the last model read falls before the
+  // window. The read-back starts 2,460 ns into half-cycle 7, so that its
+  // seventh read falls in the window (it does from 2,260 to 2,660 ns).
+  localparam real PEAK_LATE_NS = 6420.0;
+  localparam real PEAK_MARGIN_NS = 45.0;
+  localparam real PEAK_READ_NS = 2460.0;
+  real peak_first_word [3];
+  real peak_update_ns;
+  int peak_late_frame;
+
+  function automatic bit path_has(input string path, input string text);
+    for (int k = 0; k + text.len() <= path.len(); k++) begin
+      if (path.substr(k, k + text.len() - 1) == text) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int count_between(ref real times [$], input real from_ns, input real to_ns);
+    int count;
+    count = 0;
+    foreach (times[k]) begin
+      if (times[k] >= from_ns && times[k] <= to_ns) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic report_peak_window(input real from_ns, input real to_ns);
+    int reads [PEAK_MACROS];
+    int writes [PEAK_MACROS];
+    int found;
+    int adc_words;
+    int cmd_beats;
+    int spi_bits;
+    for (int k = 0; k < PEAK_MACROS; k++) begin
+      reads[k] = 0;
+      writes[k] = 0;
+    end
+    foreach (sram_access::time_ns[i]) begin
+      found = -1;
+      for (int k = 0; k < PEAK_MACROS; k++) begin
+        if (path_has(sram_access::macro[i], k == 0 ? "u_cand" : {"u_", peak_macro(k)})) found = k;
+      end
+      if (found < 0) begin
+        fail($sformatf("access of an unknown macro %s", sram_access::macro[i]));
+      end else if (sram_access::time_ns[i] >= from_ns && sram_access::time_ns[i] <= to_ns) begin
+        if (sram_access::is_write[i]) writes[found]++;
+        else reads[found]++;
+      end
+    end
+    adc_words = count_between(adc_word_times, from_ns, to_ns);
+    cmd_beats = count_between(beat_times, from_ns, to_ns);
+    spi_bits = count_between(spi_edge_times, from_ns, to_ns);
+    $display("FIGURE peak_from_ns %0d", longint'($ceil(from_ns)));
+    $display("FIGURE peak_to_ns %0d", longint'($floor(to_ns)));
+    for (int k = 0; k < PEAK_MACROS; k++) begin
+      $display("FIGURE peak_%s_reads %0d", peak_macro(k), reads[k]);
+      $display("FIGURE peak_%s_writes %0d", peak_macro(k), writes[k]);
+    end
+    $display("FIGURE peak_adc_words %0d", adc_words);
+    $display("FIGURE peak_cmd_beats %0d", cmd_beats);
+    $display("FIGURE peak_spi_edges %0d", spi_bits);
+
+    // Hold the window to the peak workload
+    if (to_ns - from_ns < 100.0) fail($sformatf("peak window of %0.1f ns", to_ns - from_ns));
+    if (reads[0] == 0) fail("no candidate read in the peak window");
+    if (reads[1] == 0 || reads[2] == 0) fail("no model record read in the peak window");
+    if (writes[5] == 0 || writes[6] == 0) fail("no trace write to bank B in the peak window");
+    if (reads[3] + reads[4] == 0) fail("no read-back of bank A in the peak window");
+    if (adc_words == 0) fail("no ADC word in the peak window");
+    if (cmd_beats == 0) fail("no command beat in the peak window");
+    if (spi_bits == 0) fail("no SPI clock edge in the peak window");
+  endtask
+
+  // Run 1: sustained workload and its peak
+  // Records 0 to 5 come one per half-cycle. Frame 6 comes late, so no frame
+  // is ready at the next sync edge, and frames 7 and 8 then follow at the
+  // engine's full rate, each completing just after the update before it
+  // ends. Record 6 is sent in the last microsecond of update 7 while frame 8
+  // arrives and the host reads bank A back, and record 8 replaces record 7.
   task automatic run_workload();
     logic [31:0] data;
-    real frame_complete;
-    int update_last;
+    int update_cycles;
+    int f;
+    real from_ns;
+    real to_ns;
     watchdog_ns = 1.0e6;
     load_case();
     bring_up(200.0);
@@ -876,41 +987,99 @@ module ballina_tb;
     reg_write(REG_CTRL, CTRL_TABLES_VALID);
     plan(0, EXPECT_SAFE, -1);
     plan(1, EXPECT_NONE, -1);
-    for (int r = 0; r < 8; r++) begin
+    for (int r = 0; r < 6; r++) begin
       plan_send(r + 1, r, FRAME_OFFSET_NS);
       plan(r + 2, EXPECT_RECORD, r);
     end
-    start_schedule($realtime + 1000.0, 10);
+    plan_send(7, 6, PEAK_LATE_NS);
+    plan(8, EXPECT_NONE, -1);
+    plan(9, EXPECT_RECORD, 6);
+    plan(10, EXPECT_RECORD, 8);
+    plan_send(10, 9, FRAME_OFFSET_NS);
+    plan(11, EXPECT_RECORD, 9);
+    plan_send(11, 10, FRAME_OFFSET_NS);
+    plan(12, EXPECT_RECORD, 10);
+    start_schedule($realtime + 1000.0, 13);
     at_half(0, 700.0);
     reg_write(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN);
 
-    // Read the trace back while the engine runs
-    for (int h = 2; h <= 9; h++) begin
-      at_half(h, 300.0);
-      check_trace_word(0, h - 2, (5 * h) % MODULES, 1, 1);
-      check_trace_word(0, h - 2, (5 * h) % MODULES, 1, 0);
-      if (h == 6) begin
-        reg_read(REG_UPDATE_LAST, data);
-        update_last = int'(data[15:0]);
-      end else begin
-        check_trace_word(0, h - 2, (3 * h + 1) % MODULES, 0, 1);
+    // Read bank A back while it records
+    at_half(2, 300.0);
+    check_trace_word(0, 0, 10, 1, 1);
+    check_trace_word(0, 0, 7, 0, 1);
+    at_half(3, 300.0);
+    check_trace_word(0, 1, 15, 1, 0);
+    check_trace_word(0, 1, 10, 0, 0);
+    at_half(4, 300.0);
+    check_trace_word(0, 2, 4, 1, 1);
+    check_trace_word(0, 2, 13, 0, 1);
+
+    // Freeze bank A after records 4 and 5
+    at_half(4, 8600.0);
+    note("host freeze of bank A");
+    reg_write(REG_TRACE_CTRL, 32'h0000_0201);
+    at_half(6, 300.0);
+    check_trace_word(0, 4, 14, 1, 1);
+    check_trace_word(0, 4, 3, 0, 0);
+    at_half(6, 8600.0);
+    reg_read(REG_UPDATE_LAST, data);
+    update_cycles = int'(data[15:0]);
+    if (update_cycles < 100) fail($sformatf("UPDATE_LAST is %0d cycles", update_cycles));
+    peak_update_ns = update_cycles * period_ns;
+
+    // Send frames 7 and 8 at the engine's full rate
+    peak_late_frame = record_frame(6);
+    fork
+      begin
+        wait (adc_active && adc_frame_now == peak_late_frame);
+        peak_first_word[0] = adc_first_word_time;
+        wait_until(peak_first_word[0] + peak_update_ns + PEAK_MARGIN_NS - 10.0);
+        send_record(7, 8);
+        peak_first_word[1] = adc_first_word_time;
+        wait_until(peak_first_word[1] + peak_update_ns + PEAK_MARGIN_NS - 10.0);
+        send_record(8, 9);
+        peak_first_word[2] = adc_first_word_time;
       end
+      begin
+        wait_until(half_time(9, -1000.0));
+        sram_access::logging = 1'b1;
+        wait_until(half_time(9, 2000.0));
+        sram_access::logging = 1'b0;
+      end
+    join_none
+
+    // Read bank A back without pause through the peak
+    at_half(7, PEAK_READ_NS);
+    for (int k = 0; k < 10; k++) begin
+      check_trace_word(0, k % 6, (5 * k + 3) % MODULES, k % 2, (k / 2) % 2);
     end
     finish_schedule();
 
-    // Power window inside the update of record 4
-    frame_complete = frame_last_word[5] + 10.0 * period_ns;
-    $display("FIGURE lanes_from_ns %0d", longint'(frame_complete + 48.0 * period_ns));
-    $display("FIGURE lanes_to_ns %0d", longint'(frame_complete + (update_last - 24) * period_ns));
-    if (update_last < 100) fail($sformatf("UPDATE_LAST is %0d cycles", update_last));
+    // Bound the window by the ADC frame and the command frame
+    f = frame_after(sync_time[9], sync_latency_ns);
+    if (f < 0) begin
+      fail("no command frame at the peak's sync edge");
+    end else begin
+      from_ns = peak_first_word[2] > rx_start[f] ? peak_first_word[2] : rx_start[f];
+      to_ns = peak_first_word[2] + 47.0 * 2.0 * ADC_HALF_NS;
+      if (rx_end[f] < to_ns) to_ns = rx_end[f];
+      note($sformatf("peak: frame 8 words %0.1f to %0.1f ns, record 6 beats %0.1f to %0.1f ns",
+                     peak_first_word[2], peak_first_word[2] + 940.0, rx_start[f], rx_end[f]));
+      report_peak_window(from_ns, to_ns);
+    end
     print_update_figure();
-    expect_reg(REG_UPDATE_COUNT, 8, 32'hFFFF, "UPDATE_COUNT");
-    expect_reg(REG_LATE_COUNT, 1, 32'hFFFF, "LATE_COUNT");
-    expect_reg(REG_HALF_INDEX, 10, 32'hFFFF, "HALF_INDEX");
+
+    // Check record 7 in bank B, since record 8 replaced it before a sync edge
+    for (int m = 0; m < MODULES; m++) begin
+      check_trace_word(1, 7, m, 1, 0);
+    end
+    expect_reg(REG_UPDATE_COUNT, 11, 32'hFFFF, "UPDATE_COUNT");
+    expect_reg(REG_LATE_COUNT, 2, 32'hFFFF, "LATE_COUNT");
+    expect_reg(REG_HALF_INDEX, 13, 32'hFFFF, "HALF_INDEX");
     expect_reg(REG_FLAGS, FLAG_LATE, 32'h1FF, "FLAGS");
     expect_reg(REG_INFEASIBLE_COUNT, 0, 32'hFFFF, "INFEASIBLE_COUNT");
-    expect_reg(REG_TRACE_STATUS, 0, 32'hFFFF_FFFF, "TRACE_STATUS");
-    expect_last_commands(7);
+    expect_reg(REG_TRACE_STATUS, 32'h0006_0015, 32'hFFFF_FFFF, "TRACE_STATUS");
+    expect_last_commands(10);
   endtask
 
   // Run 2: small step limit and no feasible candidate

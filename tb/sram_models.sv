@@ -12,6 +12,17 @@ package sram_fault;
 
 endpackage
 
+// The testbench opens this log around its power window and counts each
+// macro's accesses in the window afterwards.
+package sram_access;
+
+  bit logging = 1'b0;
+  real time_ns [$];
+  string macro [$];
+  bit is_write [$];
+
+endpackage
+
 module sram_planted_cell #(
   parameter int WIDTH = 32,
   parameter int ADDRESS_BITS = 8
@@ -74,6 +85,19 @@ module sram_planted_cell #(
   assign write = A_BIST_EN ? A_BIST_WEN : A_WEN;
   assign read = A_BIST_EN ? A_BIST_REN : A_REN;
   assign address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+
+  // Log each access while the testbench asks for it
+  string instance_name;
+
+  initial instance_name = $sformatf("%m");
+
+  always @(posedge clock) begin
+    if (sram_access::logging && enable && (read || write)) begin
+      sram_access::time_ns.push_back($realtime);
+      sram_access::macro.push_back(instance_name);
+      sram_access::is_write.push_back(write);
+    end
+  end
 
   // Show the stuck cell after a read of its word
   // A read with a write returns the written data, as the PDK's model does,
