@@ -177,11 +177,24 @@ Run r11 unless named. signoff/pending holds only routing:top_layer.
   of the main configuration for run time (their first part alone ran
   19,361 s on r05), and `make drc-every` runs them. On r06's layout (run
   r06_drc) parts 1 to 5 found 0 and part 0 did not finish.
-- The peak workload's power window covers the lane's run; in it the
-  candidate table draws almost all of the macro power and the trace SRAMs
-  are idle, so the trace read-back that the requirements name for the peak
-  workload is not in the window. The BIST workload, with every macro busy,
-  draws more (84.6 mW in r11) and its drop is 0.35%.
+- The peak workload's window (doc/power_integrity.rst, Peak window) is
+  short, about 480 ns, because it is the stretch in which every activity
+  overlaps: a frame that completes during an update is held and sets
+  update_overrun, so the full-rate frame must complete just after the
+  update ends, and the command frame of 32 beats bounds the rest. In it
+  u_trace1 is not read, since SPI reads one trace word per 2.85 us
+  transfer, and each model macro is read once. The BIST workload, with
+  every macro busy at every cycle, stays the second variant.
+- The specification says that the previous commands cannot change during
+  an update, because an update starts only when no stream is in progress.
+  A sync edge during an update does start a stream, and the setup stage
+  reads each module's previous command when it loads that module's bank,
+  so a stream in mid-update gives the modules set up after it the new
+  commands. In the peak workload the stream starts after module 14's
+  setup and sends module 15's command after module 15's setup, so update 7
+  takes the commands sent before it in every module (its trace entry is
+  checked), and no run puts a stream earlier in an update. This was found
+  by reading the RTL and is not changed, since the RTL is frozen.
 - The kit's antenna deck in the stricter copy that 'signoff help closing'
   gives (a driver joined only by a higher metal does not count) was run
   by hand on r09's and r11's GDS (runs/r09_antenna_strict.txt,
