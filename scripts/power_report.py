@@ -200,7 +200,7 @@ def read_peak_counts(folder, report):
     figures = field(json.loads(read_text(path)), ["figures"], where)
 
     def figure(name):
-        value = field(figures, [f"bench_{name}", "value"], where + " figures")
+        value = field(figures, [f"bench_{name}"], where + " figures")
         if not isinstance(value, (int, float)):
             raise InputError(f"{where}: bench figure {name} is '{value}', not a number")
         return value
