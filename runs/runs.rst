@@ -44,6 +44,7 @@ r10     trial       flow DB, rc1      +0.10 ns       0.0 ns        not repaired 
 r10     f5be4bc     flow DB, rc2      -0.22 ns       -0.22 ns      not repaired   0         not run    not read
 r10     f5be4bc     ECO on rc2        -2.25 ns       -45.42 ns     +0.23 ns       0         not run    not read
 r11     13c95b9     ECO, sign-off     +0.240 ns      0.0 ns        +0.044 ns      0         0 (*)      1.899 mm2 (52.5%)
+p17     c481a9a     peak workload     not timed      not timed     not timed      n/a       not run    not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -260,3 +261,13 @@ Notes on the rows:
   fitted file therefore stays off by default: with it, the ECO's second
   pass needs its setup repair kept from building such chains before a
   clean-checkout run can use it. No sign-off ran on this trial.
+- Probe p17 (row "peak workload") ran sign-off's bench, power and ir
+  groups (``--only bench,power,ir``, 4 jobs) with the new workload run of
+  commit c481a9a on r11's layout (the flow folder of r11's clone). The
+  power window on the final netlist was 403,218 to 403,694 ns, the same as
+  on RTL, with the same counts (candidate table 58 reads, one read of each
+  model macro, one read of u_trace0, two writes to each bank B macro, 24
+  ADC words, 29 command beats). Power was 91.97 mW (pads 20.31 mW, macros
+  3.24 mW), IR 0.344% VDD and 0.338% VSS. scripts/power_report.py then
+  failed on the bench figures, which report.json keeps as plain numbers at
+  its top level; 6fb1c4b fixes it, and the page wrote from p17's output.
