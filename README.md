@@ -9,63 +9,73 @@ for each module to the modulator. It is built in IHP SG13G2 at 120 MHz with a
 76-pad ring, an L-shaped core and seven SRAM macros, from SystemVerilog
 through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip, run r11](runs/routed.png)
+![Routed chip, run r12](runs/routed.png)
 
 The specification (Ballina-MPC specification), the ports, registers and
 protocols (Ballina-MPC interface) and the review table (Ballina-MPC design
 review) are in doc/, with the pad list (Ballina-MPC pad list) and the integration notes (Ballina-MPC integration notes). Run records are in runs/.
 
+## Release 1.0
+
+Release 1.0 is commit 6fb1c4b. Its figures come from run r12, one
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of that commit with
+an empty build folder and an empty HOME (record r12). **The design is not
+signed off: the verdict is SIGNOFF OPEN, not SIGNOFF PASS**, on one
+'tool:' row, routing:top_layer (Sign-off, below). The release goes on
+with that row open. `signoff run signoff/ballina.toml --release` on r12's
+layout ended SIGNOFF FAIL on that row alone, since a release admits no
+open row (runs/r12_release.txt). The hand-off views were written from r12
+by `make views`, with a MANIFEST.txt that names the commit. Later commits
+add only records and documents.
+
 ## Targets and results
 
-The figures are from run r11: one `make signoff` in a fresh clone at
-commit 13c95b9 with an empty build folder, unchanged while it ran (record
-r11). Sign-off judged the ECO variant with every check but the kit's extra
-DRC rules, and compared its figures with runs/signoff.csv (written by r09):
-20 of 20 within the record's tolerance. Figures that name r10 or r09 are
-from the runs before (records r10 and r09).
+The figures are from run r12 (record r12). Sign-off judged the ECO variant
+with every check but the kit's extra DRC rules, and wrote runs/signoff.csv
+from its figures, since the new peak workload changes the power figures
+that the record compares. r12's flow repeats r11's: every database from
+synthesis to the ECO's final one has the same SHA-256 in both runs.
+Figures that name r11 or r10 are from the runs before (records r11 and
+r10).
 
-**The design is not signed off: the verdict is SIGNOFF OPEN, not SIGNOFF
-PASS.** Run r11 ended SIGNOFF OPEN: 28 groups passed and none failed;
-routing is open only under its pending row (top_layer, a 'tool:' row: the
-check counts the bond pads of the pad ring, Sign-off, below).
-Setup and hold pass in every mode and corner; there is no slew,
-capacitance or fanout miss at any corner; clocks, DRC (0 items), LVS, IR,
-power and antennas pass. r10's one capacitance miss is closed. A release
-run admits no pending row, so release 1.0 is not made (r10's release run
-failed on top_layer and on the capacitance pin that r11 has closed).
+Run r12 ended SIGNOFF OPEN: 28 groups passed and none failed, and routing
+is open only under its 'tool:' row (top_layer: the check counts the bond
+pads of the pad ring). Setup and hold pass in every mode and corner;
+there is no slew, capacitance or fanout miss at any corner; clocks, DRC (0
+items), LVS, IR, power and antennas pass.
 
-| Target | Specification | Measured (r11 unless named) |
+| Target | Specification | Measured (r12 unless named) |
 |---|---|---|
 | Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | passes in every mode and corner: +0.240 ns at func and bist slow, +1.553 ns at shift and capture slow; TNS 0 |
-| Hold, every corner | at least 0 | passes in every mode and corner: +0.254 ns slow, +0.154 ns typical, +0.044 ns fast (trace2's A_DIN[3]; r10: +0.083 ns) |
+| Hold, every corner | at least 0 | passes in every mode and corner: +0.254 ns slow, +0.154 ns typical, +0.044 ns fast (trace2's A_DIN[3]) |
 | Output hold | at least 0 | passes |
 | Recovery and removal | at least 0 | pass |
-| Update latency | at most 899 cycles | 816 cycles (workload run of the bench, commit 8258cae) |
-| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 (synthesis, r00); 52,538 cells placed and routed (r11) |
+| Update latency | at most 899 cycles | 816 cycles, the longest of the workload run's eleven updates, back-to-back updates included, with no overrun (bench_max_update_cycles, r12) |
+| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 (synthesis, r00); 52,538 cells placed and routed (r12) |
 | Utilization over the L | 52% | 52.5% routed (948,969 um2 of cells and 950,103 um2 of macros over 3,613,891 um2), floorplan check, 45 of 45 |
 | Outline | die_area_um2 7.65e6 to 7.80e6 | core 2,019 um, notch 672.80 um, die 2,779 um (7.72e6 um2), pad pitch 97.2 um |
-| Power, peak workload window | | 73.60 mW summed over sign-off's power table (macros 3.15 mW, pads 4.49 mW); the trace and model SRAMs are idle in this window (doc/power_integrity.rst) |
-| Static IR drop, peak workload | at most 2% at 1.25 times its power | 0.337% VDD (4.04 mV), 0.331% VSS at its power; 0.421% and 0.413% at 1.25 times (doc/power_integrity.rst) |
+| Power, peak workload window | | 91.97 mW summed over sign-off's power table (macros 3.24 mW, pads 20.31 mW), in the 476 ns in which the lane runs, both model macros are read, bank B is written, bank A is read back over SPI and both links carry frames (doc/power_integrity.rst, Peak window) |
+| Static IR drop, peak workload | at most 2% at 1.25 times its power | 0.344% VDD (4.13 mV), 0.338% VSS at its power; 0.430% and 0.422% at 1.25 times (doc/power_integrity.rst) |
 | Power and IR, BIST workload | second variant | 84.61 mW; 0.353% VDD, 0.324% VSS at its power; 0.441% and 0.405% at 1.25 times |
-| Current density at 1.25 times the workload | at most 70% of the LEF limit | 45.9% at worst (Metal1 rail, VSS, peak workload); 39.9% on the BIST workload (doc/power_integrity.rst) |
+| Current density at 1.25 times the workload | at most 70% of the LEF limit | 45.8% at worst (Metal1 rail, VSS, peak workload); 39.9% on the BIST workload (doc/power_integrity.rst) |
 | Global route | no overflow | 0 on every layer |
 | Router violations | none | 0 |
-| Electrical | no slew, capacitance or fanout miss | passes: no slew, capacitance or fanout miss at any corner (r10: one capacitance pin, model_low_word[14]/Q at 303.9 fF against 300, closed by 661c7a1) |
+| Electrical | no slew, capacitance or fanout miss | passes: no slew, capacitance or fanout miss at any corner |
 | Clock-pin slew at typical | at most 150 ps | passes, 73.6 ps at worst |
-| Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 2.023 to 2.657 ns, 0.634 ns skew (runs/r11_clock_typ.txt) |
-| DRC | no error | 0 items counted by sign-off (main decks and density; the kit's extra rules left out). Not counted: 906 Pad.fR markers where the kit's bond pads meet their I/O cells, inside the pads' black boxes |
+| Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 2.023 to 2.657 ns, 0.634 ns skew (runs/r12_clock_typ.txt) |
+| DRC | no error | 0 items counted by sign-off (main decks and density; the kit's extra rules left out). Not counted: 906 Pad.fR markers where the kit's bond pads meet their I/O cells, inside the pads' black boxes. Every deck with the extra rules (`make drc-every` on the same GDS): 38 filler-space markers in the project's metal fill, all other rules 0 (runs/r12_drc_extra.txt) |
 | LVS | no error | passes every item, 26 of 26 (the macros, pads and fillers are black boxes, as the kit gives them) |
-| Antennas | none | sign-off's check passes; the kit's stricter deck, run by hand, marks three gates at 200.2 to 205.2 against 200, none over 220 (runs/r11_antenna_strict.txt) |
+| Antennas | none | sign-off's check passes; the kit's stricter deck, run by hand on r11's GDS, which r12's equals byte for byte, marks three gates at 200.2 to 205.2 against 200, none over 220 (runs/r11_antenna_strict.txt) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 18 of 20 in control logic (five survivors under Open items) |
 | Coverage | 90% of lines and branches | passes |
-| make signoff wall time | at most 5 hours | 3:31:46, every target run (record r11; r10: 4:27:55 with a release run and two trials beside it) |
+| make signoff wall time | at most 5 hours | 3:39:41, every target run (record r12, with the kit's extra DRC rules running beside it) |
 
 Figures that rest on the SRAM macros' Liberty views are estimates, since
 the kit's SRAM models are abstract.
 
-The hand-off views (`make views`) were written from r11's layout and
-sign-off folders in r11's clone at commit 13c95b9; the folder's
-MANIFEST.txt lists 30 files with their size and SHA-256 (record r11). None
+The hand-off views (`make views`) were written from r12's layout and
+sign-off folders in r12's clone at commit 6fb1c4b; the folder's
+MANIFEST.txt lists 30 files with their size and SHA-256 (record r12). None
 of them is committed.
 
 ## RTL freeze
@@ -148,16 +158,20 @@ Build output goes to build/, which may be a link to a cache folder.
 
 ## Open items
 
-Run r11 unless named. signoff/pending holds only routing:top_layer.
+Run r12 unless named. signoff/pending holds only routing:top_layer, a 'tool:' row.
 
 - routing:top_layer stays open as a 'tool:' row: the command counts the
   bond pads' TopMetal2 ports (Sign-off, above), and routing:layers of the
-  floorplan check stands in. It is the only item between r11 and SIGNOFF
-  PASS, and a release run fails on it, since a release admits no pending
+  floorplan check stands in. It is the only item between r12 and SIGNOFF
+  PASS, and the release run fails on it, since a release admits no pending
   row.
 - The flow's own final database misses setup by 1.89 ns (TNS -6.65 ns) on
-  the ECO's extraction in r08 to r11 (the ECO stage closes it); the
-  target for it (within 0.3 ns) is not met in any clean-checkout run. The
+  the ECO's extraction in r08 to r12 (the ECO stage closes it); the
+  target for it (within 0.3 ns) is not met in any clean-checkout run.
+  Three attempts have been made: the GRT-0116 fix, so that the repair
+  after global routing runs at all (r07h); the ECO's scaled wire estimates
+  (trial r07h_eco2s, worse); and the fitted layer capacitances below. Its
+  best figure is -0.22 ns, in trial r10_rc2. The
   cause, found on r10's layout (probe r10_rc, runs table): the platform's
   wire estimate takes Metal5 at 0.0857 fF/um, half of what the kit's
   extraction gives on this design (0.175 fF/um), and the global route puts
@@ -171,12 +185,18 @@ Run r11 unless named. signoff/pending holds only routing:top_layer.
   chain of 43 sg13g2_buf_1 in its second pass's setup repair, which reads
   -2.25 ns once routed (trial r10_rc2_eco, ECO figures). No clean-checkout
   sign-off has run with the file (runs table).
-- Hold at fast is +0.044 ns at worst (trace2's A_DIN[3]), less margin than
-  r10's +0.083 ns; it passes.
-- The kit's extra DRC rules have not run on r11's layout: they are left out
-  of the main configuration for run time (their first part alone ran
-  19,361 s on r05), and `make drc-every` runs them. On r06's layout (run
-  r06_drc) parts 1 to 5 found 0 and part 0 did not finish.
+- Hold at fast is +0.044 ns at worst (trace2's A_DIN[3]), as in r11, less
+  margin than r10's +0.083 ns; it passes.
+- The kit's extra DRC rules are left out of the main configuration for run
+  time. `make drc-every` ran every deck on the release GDS (r11's GDS,
+  which r12's equals byte for byte) in 4:46, and every part finished
+  (runs/r12_drc_extra.txt). The maximum rule set marks 38 filler-space
+  items (M2Fil.b 11, M3Fil.b 26, M4Fil.b 1, space at least 0.42 um), and
+  its drc group fails on them. The Metal2 markers probed lie between fill
+  shapes of neighbouring columns of the project's tiled fill
+  (scripts/tiled_fill.py), 0.24 to 0.38 um apart. The fill is not changed
+  in release 1.0, since a new fill needs a new layout and sign-off. Every
+  other extra rule finds 0.
 - The peak workload's window (doc/power_integrity.rst, Peak window) is
   short, about 480 ns, because it is the stretch in which every activity
   overlaps: a frame that completes during an update is held and sets
@@ -203,11 +223,7 @@ Run r11 unless named. signoff/pending holds only routing:top_layer.
   and one at a command-sender clock gate, none over 220, the ratio that
   the note says may stand. Sign-off's antenna check passes; the deck is
   not part of make.
-- Release 1.0 is not made. r10's release run (`signoff run
-  signoff/ballina.toml --release`, 77 minutes) ended SIGNOFF FAIL on
-  routing:top_layer, since a release admits no pending row, and on the
-  capacitance pin that r11 has closed. No release run was made on r11,
-  whose sign-off left only top_layer open.
+RELEASE_BULLET
 - The BIST gate-level simulation runs on Verilator, which takes no SDF; no
   slow- or fast-corner run with the final SDF was made.
 - Five of thirty drawn mutants survive. None can be seen by a test within
