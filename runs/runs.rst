@@ -24,11 +24,11 @@ r05     4d630b5     full sign-off     -3.827 ns      -100.2 ns     -1.975 ns    
 r05     e4f394e     ECO, flow report  -0.14 ns       -0.70 ns      -0.12 ns       0         not run    not read
 r05     8754d41     ECO, sign-off     -0.142 ns      -0.699 ns     -0.158 ns      0         not run    0.939 mm2 cells
 r06     e4f394e     ECO, flow report  -0.64 ns       -6.65 ns      -0.08 ns       0         not run    not read
-r06     e4f394e     every DRC deck    not timed      not timed     not timed      n/a       517 + 47 (*)   not read
+r06     e4f394e     every DRC deck    not timed      not timed     not timed      n/a       564 (*)    not read
 r07     68765a6     tree, stopped     not read       not read      -1.916 ns      n/a       n/a        0.806 mm2 cells placed
 r07h    1feab43     global route      +0.094 ns      0.0 ns        not repaired   0         n/a        not read
 r07h    1feab43     routed, sign-off  -1.597 ns      -4.5 ns       -2.623 ns      0         not run    not read
-r07h    90ec5ca     ECO, sign-off     -0.555 ns      -2.919 ns     -0.238 ns      0         5 (*)     1.880 mm2 (52.0%)
+r07h    90ec5ca     ECO, sign-off     -0.555 ns      -2.919 ns     -0.238 ns      0         5 (*)      1.880 mm2 (52.0%)
 r07h    1acafe5     ECO 2nd pass      -0.38 ns       -1.30 ns      +0.09 ns       0         not run    not read
 r07h    trial       ECO 2nd, scaled   -1.78 ns       -2.33 ns      -0.28 ns       0         not run    not read
 r08     f1b83e4     global route      +0.093 ns      0.0 ns        not repaired   0         n/a        not read
@@ -45,6 +45,9 @@ r10     f5be4bc     flow DB, rc2      -0.22 ns       -0.22 ns      not repaired 
 r10     f5be4bc     ECO on rc2        -2.25 ns       -45.42 ns     +0.23 ns       0         not run    not read
 r11     13c95b9     ECO, sign-off     +0.240 ns      0.0 ns        +0.044 ns      0         0 (*)      1.899 mm2 (52.5%)
 p17     c481a9a     peak workload     not timed      not timed     not timed      n/a       not run    not read
+r12     6fb1c4b     ECO, sign-off     +0.240 ns      0.0 ns        +0.044 ns      0         0 (*)      1.899 mm2 (52.5%)
+r12     6fb1c4b     release run       +0.240 ns      0.0 ns        +0.044 ns      0         0 (*)      1.899 mm2 (52.5%)
+r12     6fb1c4b     every DRC deck    not timed      not timed     not timed      n/a       38 (*)     not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -271,3 +274,24 @@ Notes on the rows:
   3.24 mW), IR 0.344% VDD and 0.338% VSS. scripts/power_report.py then
   failed on the bench figures, which report.json keeps as plain numbers at
   its top level; 6fb1c4b fixes it, and the page wrote from p17's output.
+- r12 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone at
+  commit 6fb1c4b, the release 1.0 commit (record r12). It ran 3:39:41 and
+  ended SIGNOFF OPEN on the 'tool:' row alone. Its flow repeats r11's
+  databases byte for byte, so every figure but power and IR is r11's. The
+  new peak workload gives 91.97 mW and 0.344% VDD drop. ``--record``
+  rewrote runs/signoff.csv, since the power figures and the window's
+  figure names changed.
+- r12's release row is ``signoff run signoff/ballina.toml --release`` in
+  r12's clone on r12's layout, after its sign-off (8 jobs):
+  it ran 49:43 and ended SIGNOFF FAIL (exit status 1) on routing:top_layer
+  alone, since a release admits no open row. 28 groups passed, among them
+  record (37 of 37 within tolerance of r12's runs/signoff.csv); lock,
+  frozen, rebuilt, levels and faults were not applicable. The whole output
+  is runs/r12_release.txt.
+- r12's every-deck row is ``make drc-every`` (4 jobs), run in r11's clone
+  on r11's GDS, which r12's equals byte for byte (SHA-256 54f75ae3c428...).
+  Every part finished in 4:46 (runs/r12_drc_extra.txt). The count is the
+  maximum rule set's 38 filler-space markers (M2Fil.b 11, M3Fil.b 26,
+  M4Fil.b 1) between shapes of the project's tiled fill; sign-off does not
+  count the 516 NW.b1 inside T1 and T2, nor the Pad.fR markers. Parts 0
+  and 4 ran 16,610 and 12,693 s and found 0.

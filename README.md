@@ -38,7 +38,8 @@ synthesis to the ECO's final one has the same SHA-256 in both runs.
 Figures that name r11 or r10 are from the runs before (records r11 and
 r10).
 
-Run r12 ended SIGNOFF OPEN: 28 groups passed and none failed, and routing
+Run r12 ended SIGNOFF OPEN: 27 groups passed and none failed (the record
+group was not applicable, since the run wrote the record), and routing
 is open only under its 'tool:' row (top_layer: the check counts the bond
 pads of the pad ring). Setup and hold pass in every mode and corner;
 there is no slew, capacitance or fanout miss at any corner; clocks, DRC (0
@@ -223,7 +224,11 @@ Run r12 unless named. signoff/pending holds only routing:top_layer, a 'tool:' ro
   and one at a command-sender clock gate, none over 220, the ratio that
   the note says may stand. Sign-off's antenna check passes; the deck is
   not part of make.
-RELEASE_BULLET
+- Release 1.0 is made at commit 6fb1c4b with the design not signed off.
+  Its release run (`signoff run signoff/ballina.toml --release` on r12's
+  layout, 49:43) ended SIGNOFF FAIL on routing:top_layer alone, the
+  'tool:' row, since a release admits no open row: 28 groups passed,
+  record 37 of 37 within tolerance of r12's figures (runs/r12_release.txt).
 - The BIST gate-level simulation runs on Verilator, which takes no SDF; no
   slow- or fast-corner run with the final SDF was made.
 - Five of thirty drawn mutants survive. None can be seen by a test within
