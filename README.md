@@ -66,7 +66,7 @@ items), LVS, IR, power and antennas pass.
 | Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 2.023 to 2.657 ns, 0.634 ns skew (runs/r12_clock_typ.txt) |
 | DRC | no error | 0 items counted by sign-off (main decks and density; the kit's extra rules left out). Not counted: 906 Pad.fR markers where the kit's bond pads meet their I/O cells, inside the pads' black boxes. Every deck with the extra rules (`make drc-every` on the same GDS): 38 filler-space markers in the project's metal fill, all other rules 0 (runs/r12_drc_extra.txt) |
 | LVS | no error | passes every item, 26 of 26 (the macros, pads and fillers are black boxes, as the kit gives them) |
-| Antennas | none | sign-off's check passes; the kit's stricter deck, run by hand on r11's GDS, which r12's equals byte for byte, marks three gates at 200.2 to 205.2 against 200, none over 220 (runs/r11_antenna_strict.txt) |
+| Antennas | none | sign-off's check passes; the kit's stricter deck, run outside make on r11's GDS, which r12's equals byte for byte, marks three gates at 200.2 to 205.2 against 200, none over 220 (runs/r11_antenna_strict.txt) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 18 of 20 in control logic (five survivors under Open items) |
 | Coverage | 90% of lines and branches | passes |
 | make signoff wall time | at most 5 hours | 3:39:41, every target run (record r12, with the kit's extra DRC rules running beside it) |
@@ -218,7 +218,7 @@ Run r12 unless named. signoff/pending holds only routing:top_layer, a 'tool:' ro
   by reading the RTL and is not changed, since the RTL is frozen.
 - The kit's antenna deck in the stricter copy that 'signoff help closing'
   gives (a driver joined only by a higher metal does not count) was run
-  by hand on r09's and r11's GDS (runs/r09_antenna_strict.txt,
+  outside make on r09's and r11's GDS (runs/r09_antenna_strict.txt,
   runs/r11_antenna_strict.txt): the same three gates at cumulative ratios
   of 200.2 to 205.2 against 200, two inside the candidate table u_cand[0]
   and one at a command-sender clock gate, none over 220, the ratio that
