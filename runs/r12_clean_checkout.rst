@@ -20,11 +20,11 @@ Changes since r11
 The RTL, the constraints and every flow setting are r11's. What changed:
 
 - the workload run of the testbench, its cases and the SRAM models' access
-  log (c481a9a), and the power window's figures in signoff/ballina.toml
+  log (a5e7f3b), and the power window's figures in signoff/ballina.toml
   (peak_from_ns and peak_to_ns);
 - the pending row, now a 'tool:' row, and the floorplan fault, which now
   carries a TopMetal1 signal wire (4a8b295);
-- power_report.py, which writes the peak window's counts (c481a9a, 6fb1c4b).
+- power_report.py, which writes the peak window's counts (a5e7f3b, 6fb1c4b).
 
 Flow, wall time of each step
 ----------------------------

@@ -44,7 +44,7 @@ r10     trial       flow DB, rc1      +0.10 ns       0.0 ns        not repaired 
 r10     f5be4bc     flow DB, rc2      -0.22 ns       -0.22 ns      not repaired   0         not run    not read
 r10     f5be4bc     ECO on rc2        -2.25 ns       -45.42 ns     +0.23 ns       0         not run    not read
 r11     13c95b9     ECO, sign-off     +0.240 ns      0.0 ns        +0.044 ns      0         0 (*)      1.899 mm2 (52.5%)
-p17     c481a9a     peak workload     not timed      not timed     not timed      n/a       not run    not read
+p17     a5e7f3b     peak workload     not timed      not timed     not timed      n/a       not run    not read
 r12     6fb1c4b     ECO, sign-off     +0.240 ns      0.0 ns        +0.044 ns      0         0 (*)      1.899 mm2 (52.5%)
 r12     6fb1c4b     release run       +0.240 ns      0.0 ns        +0.044 ns      0         0 (*)      1.899 mm2 (52.5%)
 r12     6fb1c4b     every DRC deck    not timed      not timed     not timed      n/a       38 (*)     not read
@@ -266,7 +266,7 @@ Notes on the rows:
   clean-checkout run can use it. No sign-off ran on this trial.
 - Probe p17 (row "peak workload") ran sign-off's bench, power and ir
   groups (``--only bench,power,ir``, 4 jobs) with the new workload run of
-  commit c481a9a on r11's layout (the flow folder of r11's clone). The
+  commit a5e7f3b on r11's layout (the flow folder of r11's clone). The
   power window on the final netlist was 403,218 to 403,694 ns, the same as
   on RTL, with the same counts (candidate table 58 reads, one read of each
   model macro, one read of u_trace0, two writes to each bank B macro, 24
