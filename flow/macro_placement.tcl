@@ -47,12 +47,20 @@ proc macro_height {inst} {
 # pins up, and T2 faces it across a channel that opens to the left. T1 sits
 # back to back on T2, and T0 faces it across the second channel.
 # The Metal4 supply pins and the NWell of both macros run out to the edges
-# that meet there, so T1 stands clear of T2 by the NWell space between
-# different nets, 1.8 um (SG13G2 design rules, 5.1 NWell, NW.b1), which
-# also clears the Metal4 space of 0.21 um (5.17 Metal4, M4.b).
+# that meet there. The seam must clear the NWell space between different
+# nets, 1.8 um (SG13G2 design rules, 5.1 NWell, NW.b1), and the Metal4
+# space of 0.21 um (5.17 Metal4, M4.b). It must also be wider than 3 um:
+# sign-off checks a kit macro as a black box, which keeps whole each of
+# its metal and well shapes that lies within 3 um of another macro or of
+# the top cell's shapes, and drops the taps. At 1.86 um each macro kept the
+# 260 NWell columns of its array that reach the seam, untapped, so the
+# wells part of the kit's deck read each column as a net of its own: 516
+# NW.b1 markers inside T1 and T2 (release 1.0). The real layout has none.
+# The seam is 3.5 um before the snap to the track grid, 3.54 um after it,
+# under one row height, so no cell row fits in it.
 set wide [macro_width $macro(trace0)]
 set tall [macro_height $macro(trace0)]
-set seam 1.8
+set seam 3.5
 set trace_x [snap_down [expr {$core_x1 - $wide}] $site_width]
 set trace3_y $notch_y1
 set trace2_y [snap_up [expr {$trace3_y + $tall + $channel}] $track_y]

@@ -686,7 +686,9 @@ if {[macro_box trace3] ne "" && [macro_box model0] ne ""} {
     result [expr {$gap >= $channel_low && $gap <= $channel_high}] macros:channel_$upper [format "channel of %.2f um between %s and %s" [um $gap] $upper $lower]
   }
   set gap [expr {[[macro_box trace1] yMin] - [[macro_box trace2] yMax]}]
-  result [expr {$gap >= round(1.8 * $dbu) && $gap <= $row_height}] macros:back_to_back [format "T1 and T2 %.2f um apart" [um $gap]]
+  # Over 3 um, so that sign-off's black-box layout of one macro keeps no
+  # well shape for the other (see flow/macro_placement.tcl); under a row
+  result [expr {$gap > round(3.0 * $dbu) && $gap <= $row_height}] macros:back_to_back [format "T1 and T2 %.2f um apart (over 3.00, at most one row)" [um $gap]]
   set lift [um [expr {[[macro_box model0] yMin] - $core_y0}]]
   result [expr {$lift >= 60.0 && $lift <= 80.0}] macros:model_lift [format "M0 %.2f um off the core's bottom edge" $lift]
 }

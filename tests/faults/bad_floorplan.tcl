@@ -13,6 +13,13 @@ $macro setPlacementStatus PLACED
 $macro setOrient MX
 $macro setPlacementStatus FIRM
 
+# Close the seam of the back-to-back pair to release 1.0's 1.86 um
+set upper [$block findInst u_core.u_trace1.u_macro]
+set lower [$block findInst u_core.u_trace2.u_macro]
+$upper setPlacementStatus PLACED
+$upper setLocation [[$upper getBBox] xMin] [expr {[[$lower getBBox] yMax] + round(1.86 * $dbu)}]
+$upper setPlacementStatus FIRM
+
 # Move a cell into the notch
 set cell [lindex [$block getInsts] 5000]
 $cell setLocation [expr {2000 * $dbu}] [expr {600 * $dbu}]
@@ -38,5 +45,5 @@ $encoder newPath [[ord::get_db_tech] findLayer TopMetal1] ROUTED
 $encoder addPoint [expr {1000 * $dbu}] [expr {1500 * $dbu}]
 $encoder addPoint [expr {1100 * $dbu}] [expr {1500 * $dbu}]
 $encoder end
-puts "bad_floorplan: flipped u_trace0, moved [$cell getName] into the notch, routed [$net getName] on TopMetal1"
+puts "bad_floorplan: flipped u_trace0, closed the T1 to T2 seam to 1.86 um, moved [$cell getName] into the notch, routed [$net getName] on TopMetal1"
 write_db $::env(BALLINA_BAD)
