@@ -596,10 +596,41 @@ if {[info exists ::env(BALLINA_ROUTE_PROBE)]} {
 # A routing round that a later one follows leaves them to it
 # (BALLINA_SKIP_ANTENNA): the last routing round checks every net, and each
 # repair costs a detailed route of its own (16 minutes in r07h).
+# The repair keeps a margin under the kit's limits. The flow's
+# -ratio_margin applies to partial ratios only, and the kit's rules are
+# cumulative (200 on each metal), so each layer's cumulative limit is
+# lowered by BALLINA_ANTENNA_MARGIN percent (10 unless set) while the
+# round checks and repairs, and restored before the database is written.
+# The kit's stricter antenna deck, which does not count a driver that only
+# a higher metal joins, put a clock gate of release 1.0 at 200.2 on Metal4,
+# where this check read 198.97; at 10 % the check lists 21 nets of that
+# layout.
 set antenna_rounds [expr {[info exists ::env(BALLINA_SKIP_ANTENNA)] ? 0 : 3}]
+set antenna_margin [expr {[info exists ::env(BALLINA_ANTENNA_MARGIN)] ? $::env(BALLINA_ANTENNA_MARGIN) : 10.0}]
+set antenna_limits {}
+if {$antenna_rounds > 0} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {![$layer hasDefaultAntennaRule]} {
+      continue
+    }
+    set rule [$layer getDefaultAntennaRule]
+    set limit [$rule getCAR]
+    if {$limit > 0} {
+      lappend antenna_limits $rule $limit
+      $rule setCAR [expr {$limit * (1.0 - $antenna_margin / 100.0)}]
+    }
+  }
+  puts "eco: antenna repair at [expr {100.0 - $antenna_margin}] % of the cumulative limits of [expr {[llength $antenna_limits] / 2}] layers"
+}
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
   route_changed $::env(BALLINA_ECO).drc.rpt
+}
+foreach {rule limit} $antenna_limits {
+  $rule setCAR $limit
+}
+if {$antenna_rounds > 0} {
+  puts "eco: [check_antennas] nets over the kit's own antenna limits after the repair"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
