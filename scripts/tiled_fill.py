@@ -250,21 +250,57 @@ def check(name, *areas):
 
 # Place one size of fill unit over a region
 # The units go into a holder cell of their own, as arrays where they line up. Without a fixed
-# origin, fill_region picks an origin for each polygon of the region, so every unit is checked
-# against the 5 nm grid of the SG13G2 Layout Rules, section 3.1.
-def fill_pass(name, pairs, boxes, footprint, pitch_x, pitch_y, region, origin):
+# origin, fill_region picks an origin for each polygon of the region, and again for each part
+# of a polygon that its first grid left open, so every unit is checked against the 5 nm grid of
+# the SG13G2 Layout Rules, section 3.1. Units on different origins are only kept from
+# overlapping footprints, so their footprints must hold the space between units: with a margin,
+# the footprint is widened by it on each side and the region too, so that units whose
+# footprints do not overlap stand at least twice the margin apart, and a unit can still reach
+# the edge of the region. The widened region also bridges gaps and notches narrower than twice
+# the margin, and the units that this lets reach outside the region are removed.
+def fill_pass(name, pairs, boxes, footprint, pitch_x, pitch_y, region, origin, margin=0.0):
     width, height = footprint.width(), footprint.height()
     holder = layout.create_cell(f"ballina_fill_{name}_{width}x{height}_{units(pitch_x)}")
     unit = layout.create_cell(f"{holder.name}_unit")
     for pair, shape in zip(pairs, boxes):
         unit.shapes(layer_index(pair)).insert(shape)
-    holder.fill_region(region, unit.cell_index(), footprint, kdb.Vector(units(pitch_x), 0),
-                       kdb.Vector(0, units(pitch_y)), origin)
+    widen = kdb.Vector(units(margin), units(margin))
+    holder.fill_region(region.sized(units(margin)) if margin else region, unit.cell_index(),
+                       footprint.enlarged(widen), kdb.Vector(units(pitch_x), 0), kdb.Vector(0, units(pitch_y)), origin)
     places = [place.disp for instance in holder.each_inst() for place in instance.cell_inst.each_trans()]
+    removed = 0
+    if margin:
+        placed = kdb.Region()
+        placed.merged_semantics = False
+        for place in places:
+            placed.insert(footprint.moved(place))
+        outside = {(shape.bbox().left - footprint.left, shape.bbox().bottom - footprint.bottom)
+                   for shape in placed.overlapping(placed - region).each()}
+        removed = remove_units(holder, unit, outside)
+        places = [place for place in places if (place.x, place.y) not in outside]
     off_grid = sum(1 for place in places if place.x % units(GRID) or place.y % units(GRID))
     if off_grid:
         failures.append(f"{off_grid} {name} fill units off the {GRID} um grid")
-    return holder, unit, len(places)
+    return holder, unit, len(places), removed
+
+
+# Remove single units from a holder cell
+# The holder's instances are read and placed again. Arrays that lose a unit are replaced by
+# single instances of the units that stay.
+def remove_units(holder, unit, removed):
+    if not removed:
+        return 0
+    arrays = [instance.cell_inst.dup() for instance in holder.each_inst()]
+    holder.clear_insts()
+    for array in arrays:
+        members = [(place.disp.x, place.disp.y) for place in array.each_trans()]
+        if not any(member in removed for member in members):
+            holder.insert(array)
+            continue
+        for member in members:
+            if member not in removed:
+                holder.insert(kdb.CellInstArray(unit.cell_index(), kdb.Trans(kdb.Vector(*member))))
+    return len(removed)
 
 
 def drop(*cells):
@@ -307,8 +343,8 @@ for name, areas in existing.items():
 # The sparsest pitch that meets the targets is kept.
 front_pairs = [(ACTIV[0], FILLER), (GATPOLY[0], FILLER)]
 for pitch in FRONT_PITCHES:
-    holder, unit, count = fill_pass("front", front_pairs, [box(FRONT_ACTIV), box(FRONT_POLY)], box(FRONT_FOOTPRINT),
-                                    pitch, pitch, front_area, kdb.Point(0, 0))
+    holder, unit, count, _ = fill_pass("front", front_pairs, [box(FRONT_ACTIV), box(FRONT_POLY)],
+                                       box(FRONT_FOOTPRINT), pitch, pitch, front_area, kdb.Point(0, 0))
     added = {name: bin_areas(flat([pair], holder)) for name, pair in zip(("Activ", "GatPoly"), front_pairs)}
     activ, activ_windows = densities(existing["Activ"].areas, added["Activ"])
     poly = densities(existing["GatPoly"].areas, added["GatPoly"])[0]
@@ -387,7 +423,7 @@ for name, number in METALS.items():
     # Place squares on a fixed grid, at the sparsest pitch that keeps the layer in its limits
     for pitch in SQUARE_PITCHES:
         square = box((0.0, 0.0, FILL_MAX, FILL_MAX))
-        holder, unit, count = fill_pass(name.lower(), [filler], [square], square, pitch, pitch, free, kdb.Point(0, 0))
+        holder, unit, count, _ = fill_pass(name.lower(), [filler], [square], square, pitch, pitch, free, kdb.Point(0, 0))
         placed = flat([filler], holder)
         added = bin_areas(placed)
         if pitch == SQUARE_PITCHES[-1] or densities(metal.areas, added)[0] <= SQUARE_CEILING:
@@ -406,13 +442,14 @@ for name, number in METALS.items():
             break
         region = rest if total < GLOBAL_TARGET else rest & short
         bar = box((0.0, 0.0, width, height))
-        holder, unit, count = fill_pass(name.lower(), [filler], [bar], bar, width + FILL_SPACE, height + FILL_SPACE, region, None)
+        holder, unit, count, removed = fill_pass(name.lower(), [filler], [bar], bar, width + FILL_SPACE,
+                                                 height + FILL_SPACE, region, None, FILL_SPACE / 2)
         placed = flat([filler], holder)
         keep(holder, unit, count)
         added = [sum(values) for values in zip(added, bin_areas(placed))]
         rest -= placed.sized(units(FILL_SPACE))
         counts.append(count)
-        report(f"{name}: {count} bars of {width} x {height} um")
+        report(f"{name}: {count} bars of {width} x {height} um ({removed} removed outside the free area)")
     report(f"{name}: {sum(counts)} fill shapes ({' + '.join(map(str, counts))}), squares at {pitch} um pitch")
     check(name, metal.areas, added)
 for layer in list(keep_out_layers.values()) + [area_layer]:
@@ -439,6 +476,34 @@ options.write_context_info = False
 options.gds2_write_timestamps = False
 layout.write(OUTPUT, options)
 report(f"wrote {OUTPUT}")
+
+
+# Check the filler space on the written result
+# Section 5.18: Metal(n):filler at least 0.42 from other filler. The fill shapes of each layer
+# are read back from the file and merged, as the rule deck does, and their space is measured
+# Euclidean. Fill shapes that touch or overlap merge into one, so their count must not fall.
+def check_fill_space(path):
+    result = kdb.Layout()
+    result.read(path)
+    for name, number in METALS.items():
+        layer = result.find_layer(number, FILLER)
+        if layer is None:
+            continue
+        fill = kdb.Region()
+        fill.insert(kdb.RecursiveShapeIterator(result, result.top_cell(), layer))
+        merged = fill.merged()
+        close = merged.space_check(units(FILL_SPACE), False, kdb.Region.Euclidian)
+        report(f"{name}: {fill.count()} fill shapes read back, {fill.count() - merged.count()} touching, "
+               f"{close.count()} pairs closer than {FILL_SPACE} um")
+        if fill.count() != merged.count():
+            failures.append(f"{fill.count() - merged.count()} {name} fill shapes touch or overlap others")
+        if close.count():
+            places = ", ".join(f"({pair.bbox().center().x * dbu:.3f}, {pair.bbox().center().y * dbu:.3f}) "
+                               f"{pair.distance() * dbu:.3f} um" for pair in list(close.each())[:10])
+            failures.append(f"{close.count()} {name} fill pairs closer than {FILL_SPACE} um: {places}")
+
+
+check_fill_space(OUTPUT)
 if failures:
     print(f"tiled_fill: {', '.join(failures)}", flush=True)
     sys.exit(1)
