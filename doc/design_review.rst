@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through the requirements and the plan. A second review
 of the plan added cases R14 to R18, R19 was found while the pad table was
 drawn, R20 came from the placement runs, and R21 to R24 from the routed
-runs' sign-off and the feed probes of records r04 and r05. Each row gives the failing
+runs' sign-off and the feed probes of records r04 and r05, R25 and R26 from
+records r05 and r06, and R27 to R29 from release 1.0's GDS under every deck of
+the kit. Each row gives the failing
 case, its severity, the fix (or the reason for none) and the testbench run
 or flow run that covers it. Testbench runs are named by their plusarg
 (``test=workload`` and so on).
@@ -86,4 +88,17 @@ R25    high      Trace SRAMs T1 and T2 stand 0.18 um apart,      T1 stands 1.8 u
 R26    medium    ECO nets of an earlier session, marked by one   The routing round detaches those nets while     the route probe of record r06; r05 ECO
                  pin off and on, got no global-route guides;     the incremental route starts; box guides        routed 701 nets to 0 violations
                  box guides crossed the SRAMs (r05 ECO)          only under 20 um, else the round stops
+R27    medium    At a 1.86 um seam, sign-off's black-box layout  T1 stands 3.54 um clear of T2, over the 3 um    wells part on the grid stage: 516 NW.b1
+                 of T1 and T2 keeps each macro's 260 array       reach, under one row; the floorplan check's     before, 0 after (runs/r13_nwell_cause.txt);
+                 NWell columns, untapped, and the wells rules    macros:back_to_back wants over 3 um and fails   kit's wells rules on r12's real GDS: 0;
+                 read 516 NW.b1 markers (r06 to r12); the real   the 1.86 um seam, also in the floorplan fault   make drc-every on the release 1.1 GDS
+                 layout has none
+R28    medium    Fill bars that fill_region placed from a new    Footprints and fill region widened by half the  the script's read-back check on r12's
+                 origin were kept only from overlapping: 38      filler space, units pushed out of the free      sealed GDS (0 pairs, was 38 markers);
+                 filler-space markers, 0.24 to 0.38 um apart     area removed; the script reads its result back  kit's extra part 5 on the release 1.1
+                 against 0.42 (M2Fil.b, M3Fil.b, M4Fil.b, r12)   and fails on any pair under 0.42 um             GDS (make drc-every)
+R29    low       The kit's stricter antenna deck marks three     The ECO's last routing round repairs at 90%     the kit's stricter antenna deck on the
+                 gates at 200.2 to 205.2 against 200 (r11,       of each cumulative limit (the flow's margin     release 1.1 GDS (record r13)
+                 r12); the flow's check read the clock gate at   reaches partial ratios only) and restores the
+                 198.97                                          limits before writing
 =====  ========  ==============================================  ==============================================  ==========================================
