@@ -48,6 +48,9 @@ p17     a5e7f3b     peak workload     not timed      not timed     not timed    
 r12     6fb1c4b     ECO, sign-off     +0.240 ns      0.0 ns        +0.044 ns      0         0 (*)      1.899 mm2 (52.5%)
 r12     6fb1c4b     release run       +0.240 ns      0.0 ns        +0.044 ns      0         0 (*)      1.899 mm2 (52.5%)
 r12     6fb1c4b     every DRC deck    not timed      not timed     not timed      n/a       38 (*)     not read
+p18     6fb1c4b     grid, wells part  not timed      not timed     not timed      n/a       516 (*)    not read
+p18     9a11bb8     grid, wells part  not timed      not timed     not timed      n/a       0 (*)      not read
+p19     0d51907     fill, part 5      not timed      not timed     not timed      n/a       0 (*)      not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -295,3 +298,18 @@ Notes on the rows:
   M4Fil.b 1) between shapes of the project's tiled fill; sign-off does not
   count the 516 NW.b1 inside T1 and T2, nor the Pad.fR markers. Parts 0
   and 4 ran 16,610 and 12,693 s and found 0.
+- Probe p18 ran sign-off's drc group (``--only drc -D work=NAME -D
+  variant=base -D stage=2_4_floorplan_pdn``, 4 jobs) on the grid stage of
+  r12 and on that of commit 9a11bb8 (trace pair seam 3.54 um), each
+  streamed with the macros merged by the flow's def2stream step. The row
+  counts NW.b1 in the wells part: 516 inside T1 and T2 on r12's grid
+  stage, 0 on the new one; sign-off counted none of them (inside black
+  boxes). Both also show one NW.b at the core's lower left corner and the
+  items of a grid stage (unplaced cells, no fill). The kit's wells rules
+  run directly on r12's whole final GDS, with the macros' own layouts,
+  found no marker (1,178 s). Cause and runs: runs/r13_nwell_cause.txt.
+- Probe p19 ran the kit's maximum rule set, part 5, directly on copies of
+  r12's filled GDS and of r12's sealed GDS filled by the script of commit
+  0d51907, with the SRAM macro cells emptied: 38 filler-space markers
+  before, 0 after, every other fill rule 0 in both
+  (runs/r13_fill_probe.txt).
