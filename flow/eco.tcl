@@ -596,19 +596,22 @@ if {[info exists ::env(BALLINA_ROUTE_PROBE)]} {
 # A routing round that a later one follows leaves them to it
 # (BALLINA_SKIP_ANTENNA): the last routing round checks every net, and each
 # repair costs a detailed route of its own (16 minutes in r07h).
-# The repair keeps a margin under the kit's limits. The flow's
-# -ratio_margin applies to partial ratios only, and the kit's rules are
-# cumulative (200 on each metal), so each layer's cumulative limit is
-# lowered by BALLINA_ANTENNA_MARGIN percent (10 unless set) while the
-# round checks and repairs, and restored before the database is written.
-# The kit's stricter antenna deck, which does not count a driver that only
-# a higher metal joins, put a clock gate of release 1.0 at 200.2 on Metal4,
-# where this check read 198.97; at 10 % the check lists 21 nets of that
-# layout.
+# With BALLINA_ANTENNA_MARGIN set, the repair keeps that margin, in
+# percent, under the kit's limits. The flow's -ratio_margin applies to
+# partial ratios only, and the kit's rules are cumulative (200 on each
+# metal), so each layer's cumulative limit is lowered by the margin while
+# the round checks and repairs, and restored before the database is
+# written. The kit's stricter antenna deck, which does not count a driver
+# that only a higher metal joins, put a clock gate of release 1.0 at 200.2
+# on Metal4, where this check read 198.97. The first routing round repairs
+# with the margin, so that the slow rounds after it see the diodes: in the
+# last round, after the last slow repair, 10% put 287 diodes on 144 nets of
+# run r13's layout, and the slow corner then missed setup by 2.18 ns, with
+# 22 slew and 18 capacitance misses.
 set antenna_rounds [expr {[info exists ::env(BALLINA_SKIP_ANTENNA)] ? 0 : 3}]
-set antenna_margin [expr {[info exists ::env(BALLINA_ANTENNA_MARGIN)] ? $::env(BALLINA_ANTENNA_MARGIN) : 10.0}]
+set antenna_margin [expr {[info exists ::env(BALLINA_ANTENNA_MARGIN)] ? $::env(BALLINA_ANTENNA_MARGIN) : 0.0}]
 set antenna_limits {}
-if {$antenna_rounds > 0} {
+if {$antenna_rounds > 0 && $antenna_margin > 0} {
   foreach layer [[ord::get_db_tech] getLayers] {
     if {![$layer hasDefaultAntennaRule]} {
       continue
