@@ -606,8 +606,9 @@ if {[info exists ::env(BALLINA_ROUTE_PROBE)]} {
 # on Metal4, where this check read 198.97. The first routing round repairs
 # with the margin, so that the slow rounds after it see the diodes: in the
 # last round, after the last slow repair, 10% put 287 diodes on 144 nets of
-# run r13's layout, and the slow corner then missed setup by 2.18 ns, with
-# 22 slew and 18 capacitance misses.
+# run r13's layout, which no slow round then saw. (r13's slow corner missed
+# setup by 2.18 ns at the end, but from a buffer chain of its fourth round,
+# which read -2.57 ns before any diode; record r13.)
 set antenna_rounds [expr {[info exists ::env(BALLINA_SKIP_ANTENNA)] ? 0 : 3}]
 set antenna_margin [expr {[info exists ::env(BALLINA_ANTENNA_MARGIN)] ? $::env(BALLINA_ANTENNA_MARGIN) : 0.0}]
 set antenna_limits {}
