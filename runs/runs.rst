@@ -51,6 +51,7 @@ r12     6fb1c4b     every DRC deck    not timed      not timed     not timed    
 p18     6fb1c4b     grid, wells part  not timed      not timed     not timed      n/a       516 (*)    not read
 p18     9a11bb8     grid, wells part  not timed      not timed     not timed      n/a       0 (*)      not read
 p19     0d51907     fill, part 5      not timed      not timed     not timed      n/a       0 (*)      not read
+r13     0d51907     ECO, stopped      -2.18 ns       -14.47 ns     +0.04 ns       0         not run    not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -313,3 +314,9 @@ Notes on the rows:
   0d51907, with the SRAM macro cells emptied: 38 filler-space markers
   before, 0 after, every other fill rule 0 in both
   (runs/r13_fill_probe.txt).
+- r13 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone at
+  0d51907, the first release 1.1 candidate, stopped by hand after its GDS
+  as its sign-off began (record r13). The row's figures are the ECO
+  stage's own last reports: setup at slow -2.18 ns (TNS -14.47 ns), hold
+  at fast +0.04 ns after round 9. The ECO's fourth round built a chain of
+  33 buffers on estimated wires, which read -2.57 ns once routed.

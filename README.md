@@ -15,6 +15,22 @@ The specification (Ballina-MPC specification), the ports, registers and
 protocols (Ballina-MPC interface) and the review table (Ballina-MPC design
 review) are in doc/, with the pad list (Ballina-MPC pad list) and the integration notes (Ballina-MPC integration notes). Run records are in runs/.
 
+## Release 1.1 (not made yet)
+
+Release 1.1 is to be the same design, RTL frozen, with its GDS clean under
+every deck of the kit. Its fixes are in: the trace pair's seam is 3.54 um,
+so that sign-off's black-box layout of T1 and T2 keeps no well shape of the
+other macro (9a11bb8; runs/r13_nwell_cause.txt); the tiled fill keeps the
+filler space between its own shapes (0d51907; runs/r13_fill_probe.txt); and
+the ECO's antenna repair keeps 10% of margin under the kit's cumulative
+limits (9fc3099, moved to the first routing round in aa2cbb9). The first
+candidate build, r13 at 0d51907, was stopped after its GDS: on the new
+placement the ECO's fourth round built a chain of 33 buffers on estimated
+wires, and the ECO's last report read the slow corner 2.18 ns short of
+setup (record r13). No release 1.1 exists until that is fixed at its cause
+and a candidate passes. Release 1.0 below stays the release, and its
+figures stay those of r12.
+
 ## Release 1.0
 
 Release 1.0 is commit 6fb1c4b. Its figures come from run r12, one
@@ -64,7 +80,7 @@ items), LVS, IR, power and antennas pass.
 | Electrical | no slew, capacitance or fanout miss | passes: no slew, capacitance or fanout miss at any corner |
 | Clock-pin slew at typical | at most 150 ps | passes, 73.6 ps at worst |
 | Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 2.023 to 2.657 ns, 0.634 ns skew (runs/r12_clock_typ.txt) |
-| DRC | no error | 0 items counted by sign-off (main decks and density; the kit's extra rules left out). Not counted: 906 Pad.fR markers where the kit's bond pads meet their I/O cells, inside the pads' black boxes. Every deck with the extra rules (`make drc-every` on the same GDS): 38 filler-space markers in the project's metal fill, all other rules 0 (runs/r12_drc_extra.txt) |
+| DRC | no error | 0 items counted by sign-off (main decks and density; the kit's extra rules left out). Not counted: 906 Pad.fR markers where the kit's bond pads meet their I/O cells, inside the pads' black boxes. Every deck with the extra rules (`make drc-every` on the same GDS, every part finished): front end 0; back end 906 Pad.fR, not counted; wells 516 NW.b1 inside T1 and T2, which sign-off does not count (inside the macros' black boxes) and which its black-box layout makes: the kit's wells rules on the same GDS with the macros' own layouts find none (runs/r13_nwell_cause.txt); density 0; extra parts 0 to 4 0; extra part 5 38 filler-space markers in the project's metal fill (runs/r12_drc_extra.txt) |
 | LVS | no error | passes every item, 26 of 26 (the macros, pads and fillers are black boxes, as the kit gives them) |
 | Antennas | none | sign-off's check passes; the kit's stricter deck, run outside make on r11's GDS, which r12's equals byte for byte, marks three gates at 200.2 to 205.2 against 200, none over 220 (runs/r11_antenna_strict.txt) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 18 of 20 in control logic (five survivors under Open items) |
@@ -190,14 +206,25 @@ Run r12 unless named. signoff/pending holds only routing:top_layer, a 'tool:' ro
   margin than r10's +0.083 ns; it passes.
 - The kit's extra DRC rules are left out of the main configuration for run
   time. `make drc-every` ran every deck on the release GDS (r11's GDS,
-  which r12's equals byte for byte) in 4:46, and every part finished
+  which r12's equals byte for byte) in 4:46:31, and every part finished
   (runs/r12_drc_extra.txt). The maximum rule set marks 38 filler-space
   items (M2Fil.b 11, M3Fil.b 26, M4Fil.b 1, space at least 0.42 um), and
-  its drc group fails on them. The Metal2 markers probed lie between fill
-  shapes of neighbouring columns of the project's tiled fill
-  (scripts/tiled_fill.py), 0.24 to 0.38 um apart. The fill is not changed
-  in release 1.0, since a new fill needs a new layout and sign-off. Every
-  other extra rule finds 0.
+  its drc group fails on them. They lie between bars that the tiled fill's
+  fill_region placed from different origins, 0.24 to 0.38 um apart. Commit
+  0d51907 fixes the fill: on release 1.0's sealed GDS the kit's part 5
+  finds 0 (probe p19, runs/r13_fill_probe.txt). Release 1.0's GDS keeps
+  the 38, since a new fill needs a new layout and sign-off. Every other
+  extra rule finds 0.
+- The wells part of every deck run since r06 reads 516 NW.b1 markers
+  inside T1 and T2, which sign-off does not count. They are made by
+  sign-off's black-box layout of the kit's macros, which keeps whole each
+  of a macro's metal and well shapes within 3 um of another macro, without
+  its taps: with T1 1.86 um from T2, each macro kept its 260 array NWell
+  columns untapped, and each column read as a net of its own. The kit's
+  wells rules on release 1.0's GDS with the macros' own layouts find no
+  marker. The seam is 3.54 um from 9a11bb8, and the grid stage's wells part
+  then reads 0 (probe p18, runs/r13_nwell_cause.txt); release 1.0's layout
+  keeps the 1.86 um seam.
 - The peak workload's window (doc/power_integrity.rst, Peak window) is
   short, about 480 ns, because it is the stretch in which every activity
   overlaps: a frame that completes during an update is held and sets
@@ -223,7 +250,25 @@ Run r12 unless named. signoff/pending holds only routing:top_layer, a 'tool:' ro
   of 200.2 to 205.2 against 200, two inside the candidate table u_cand[0]
   and one at a command-sender clock gate, none over 220, the ratio that
   the note says may stand. Sign-off's antenna check passes; the deck is
-  not part of make.
+  not part of make. The flow's -ratio_margin applies to partial ratios
+  only, and the kit's rules are cumulative, so the ECO's antenna repair
+  now lowers each cumulative limit by 10% while it checks and repairs
+  (9fc3099). The clock gate's net is among the 21 nets that this margin
+  lists on release 1.0's layout. The two gates inside u_cand[0] are not:
+  the flow's check reads the Metal2 ratio of the nets probed there at 0.6
+  to 1.4, from the macro pins' LEF gate area, and the candidate table's layout alone passes
+  the stricter deck (0 markers), so the deck's ratio comes from the route's
+  Metal2 at the pin over a gate inside the macro that the LEF does not
+  describe. No margin in the flow's check reaches them.
+- The ECO stage builds long buffer chains on some layouts: r10's trial
+  r10_rc2_eco built 43 buffers in series, and r13, the first release 1.1
+  candidate, 33 in its fourth round, on estimated wires, which read -2.57
+  ns once routed; r13's ECO ended 2.18 ns short at the slow corner and the
+  build was stopped after its GDS (record r13). A guard that takes out
+  chains of more than four new buffers and repairs again by sizing was
+  tried on r13's fourth round (not committed); its first form, which gave
+  remove_buffers its list wrongly, removed every buffer of the design.
+  Release 1.1 waits on this fix.
 - Release 1.0 is made at commit 6fb1c4b with the design not signed off.
   Its release run (`signoff run signoff/ballina.toml --release` on r12's
   layout, 49:43) ended SIGNOFF FAIL on routing:top_layer alone, the
