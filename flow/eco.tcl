@@ -383,6 +383,68 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Break chains of new buffers
+# On estimated wires repair_timing can grow a path into a chain of buffers
+# that each drive the next alone: in run r13 the ECO's fourth round put 33
+# in series on the path to u_core.u_lane[0].excess_s10[48], which gained
+# 0.15 ns on its estimates and read -2.57 ns once routed; r10's trial
+# r10_rc2_eco built one of 43. Chains of more than BALLINA_CHAIN_LIMIT
+# (4 unless set) buffers that this session added are taken out, and the
+# slow round then repairs setup again by sizing, pin swaps and cloning.
+# On r13's fourth round this took out the 33 and ended at -0.451 ns on the
+# estimates, against -0.408 ns with the chain.
+set chain_limit [expr {[info exists ::env(BALLINA_CHAIN_LIMIT)] ? $::env(BALLINA_CHAIN_LIMIT) : 4}]
+proc break_chains {masters limit} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set added [$inst getName] $inst
+    }
+  }
+  set next {}
+  set fed {}
+  dict for {name inst} $added {
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || $out eq ""} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $loads] == 1 && [llength [$out getBTerms]] == 0 && [dict exists $added [lindex $loads 0]]} {
+      dict set next $name [lindex $loads 0]
+      dict set fed [lindex $loads 0] 1
+    }
+  }
+  set doomed {}
+  set chains 0
+  dict for {name inst} $added {
+    if {[dict exists $fed $name]} {
+      continue
+    }
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] > $limit} {
+      lappend doomed {*}$chain
+      incr chains
+    }
+  }
+  if {[llength $doomed] == 0} {
+    return 0
+  }
+  # remove_buffers reads its arguments as one list of names; a nested list
+  # matches nothing, and with no instance it removes every buffer
+  remove_buffers {*}$doomed
+  puts "eco: took out $chains chains of new buffers, [llength $doomed] buffers, each chain over $limit"
+  return 1
+}
+
 if {$corner eq "slow"} {
   if {[info exists ::env(BALLINA_CLOCK_SLEW)]} {
     mend_clock_slew $::env(BALLINA_CLOCK_SLEW)
@@ -399,6 +461,9 @@ if {$corner eq "slow"} {
   read_spef $::env(BALLINA_SPEF)
   mend_slew $cap_margin
   repair_timing -setup -setup_margin $::env(BALLINA_SETUP_MARGIN)
+  if {[break_chains $masters $chain_limit]} {
+    repair_timing -setup -setup_margin $::env(BALLINA_SETUP_MARGIN) -skip_buffering
+  }
 }
 if {![info exists ::env(BALLINA_SETUP_ONLY)]} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
