@@ -78,6 +78,19 @@ read-back found 0 touching and 0 close pairs on Metal1 to Metal5 (87,381,
 113,331, 70,146, 67,136 and 99,206 fill shapes). It is not a release GDS,
 since its layout misses setup.
 
+Probes on this GDS, in r13's clone after the stop:
+
+.. code-block:: text
+
+   sign-off's drc group      PASS, 3 of 3 items, 3,263 s (`signoff run signoff/ballina.toml
+   (--only drc, 4 jobs)      --only drc --out build/signoff/r13_drc`): main decks and density;
+                             906 Pad.fR inside the bond pads' black boxes, not counted;
+                             the wells part reads 0 markers (1,163 s), no NW.b1 inside
+                             T1 or T2 (release 1.0: 516)
+   kit's maximum rule set,   M2.d 138, every other rule 0, every *Fil.* rule 0 (2,383 s);
+   part 5, on a copy with    the M2.d markers are the emptied macros' pin stubs, as in
+   the SRAM cells emptied    probe p19 (release 1.0's fill: 38 filler-space markers)
+
 Follow-up
 ---------
 
