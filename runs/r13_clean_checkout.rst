@@ -90,6 +90,15 @@ Probes on this GDS, in r13's clone after the stop:
    kit's maximum rule set,   M2.d 138, every other rule 0, every *Fil.* rule 0 (2,383 s);
    part 5, on a copy with    the M2.d markers are the emptied macros' pin stubs, as in
    the SRAM cells emptied    probe p19 (release 1.0's fill: 38 filler-space markers)
+   kit's stricter antenna    20 markers on two gates, two shapes each, each a cumulative
+   deck ('signoff help       ratio repeated on every higher layer (1:16:29, two threads,
+   closing'), run outside    beside the other probes):
+   make as for r11             201.6 from Metal2 up, gate at 2011.1, 1951.2 to 1953.7 um,
+                               inside trace macro u_trace0
+                               213.6 from Metal4 up, gate at 2011.1, 1204.5 to 1207.1 um,
+                               inside trace macro u_trace3
+                             release 1.0's three gates (two inside u_cand[0], the
+                             command-sender clock gate) are not marked; none is over 220
 
 Follow-up
 ---------

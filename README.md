@@ -259,16 +259,22 @@ Run r12 unless named. signoff/pending holds only routing:top_layer, a 'tool:' ro
   to 1.4, from the macro pins' LEF gate area, and the candidate table's layout alone passes
   the stricter deck (0 markers), so the deck's ratio comes from the route's
   Metal2 at the pin over a gate inside the macro that the LEF does not
-  describe. No margin in the flow's check reaches them.
+  describe. No margin in the flow's check reaches them. On r13's GDS,
+  whose round 9 repaired at the margin, the stricter deck marks none of
+  release 1.0's three gates but two others, inside trace macros u_trace0
+  (201.6 from Metal2 up) and u_trace3 (213.6 from Metal4 up), none over
+  220 (record r13); r13's layout is not a release.
 - The ECO stage builds long buffer chains on some layouts: r10's trial
   r10_rc2_eco built 43 buffers in series, and r13, the first release 1.1
   candidate, 33 in its fourth round, on estimated wires, which read -2.57
   ns once routed; r13's ECO ended 2.18 ns short at the slow corner and the
   build was stopped after its GDS (record r13). A guard that takes out
   chains of more than four new buffers and repairs again by sizing was
-  tried on r13's fourth round (not committed); its first form, which gave
-  remove_buffers its list wrongly, removed every buffer of the design.
-  Release 1.1 waits on this fix.
+  tried on r13's fourth round: its first form, which gave remove_buffers
+  its list wrongly, removed every buffer of the design (not committed);
+  the committed form (5c80f5c) takes out the 33 and ends at -0.451 ns on
+  the round's estimates. Its first full ECO run is trial r13c (record
+  r13). Release 1.1 waits on this fix.
 - Release 1.0 is made at commit 6fb1c4b with the design not signed off.
   Its release run (`signoff run signoff/ballina.toml --release` on r12's
   layout, 49:43) ended SIGNOFF FAIL on routing:top_layer alone, the
