@@ -100,6 +100,35 @@ Probes on this GDS, in r13's clone after the stop:
                              release 1.0's three gates (two inside u_cand[0], the
                              command-sender clock gate) are not marked; none is over 220
 
+Trial r13c: the chain guard on r13's layout
+-------------------------------------------
+
+Trial r13c ran the ECO stage of commit 5c80f5c (chain guard; antenna
+margin in round 5) in a clone of that commit, on r13's base databases,
+copied in: the flow before the ECO stage does not change between 0d51907
+and 5c80f5c. Slow corner unless named:
+
+.. code-block:: text
+
+   round                           r13c                          r13
+   1  slow, before                 -0.87 ns; took out 4 chains,  -0.87 ns
+                                   44 buffers
+   4  slow, before                 -0.12 ns; took out 5 chains,  -0.557 ns; built the
+                                   70 buffers                    33-buffer chain
+   5  fast: hold, route, antennas  antenna repair at 90%: 109,   antennas left to round 9
+                                   6 and 1 nets, 222 diodes;
+                                   0 nets over the kit's limits
+   6  slow report after round 5    -0.67 ns, TNS -5.44           -2.57 ns, TNS -13.65
+      the same, test modes         +0.31 ns                      not read
+   7  slow, setup repair           -0.352 ns with chains; took   ended at -1.142 ns
+                                   out 5 chains, 74 buffers;
+                                   ended at -0.409 ns on its
+                                   estimates, "unable to repair"
+
+r12's round 7 ended at +0.409 ns. So the guard removes the chains, and the
+routed path no longer loses 2 ns, but the repair without buffering leaves
+setup about 0.4 ns short on the new placement. R13C_FINAL
+
 Follow-up
 ---------
 

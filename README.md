@@ -273,8 +273,11 @@ Run r12 unless named. signoff/pending holds only routing:top_layer, a 'tool:' ro
   tried on r13's fourth round: its first form, which gave remove_buffers
   its list wrongly, removed every buffer of the design (not committed);
   the committed form (5c80f5c) takes out the 33 and ends at -0.451 ns on
-  the round's estimates. Its first full ECO run is trial r13c (record
-  r13). Release 1.1 waits on this fix.
+  the round's estimates. Its first full ECO run, trial r13c on r13's
+  base databases, read -0.67 ns at slow after its first route (r13:
+  -2.57 ns), but its seventh round, without buffering, stopped at -0.409
+  ns on its estimates, where r12's reached +0.409 ns; so the ECO does not
+  yet close the new placement (record r13). Release 1.1 waits on this.
 - Release 1.0 is made at commit 6fb1c4b with the design not signed off.
   Its release run (`signoff run signoff/ballina.toml --release` on r12's
   layout, 49:43) ended SIGNOFF FAIL on routing:top_layer alone, the
