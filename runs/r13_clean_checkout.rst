@@ -127,7 +127,8 @@ and 5c80f5c. Slow corner unless named:
 
 r12's round 7 ended at +0.409 ns. So the guard removes the chains, and the
 routed path no longer loses 2 ns, but the repair without buffering leaves
-setup about 0.4 ns short on the new placement. R13C_FINAL
+setup about 0.4 ns short on the new placement. Rounds 9 and 10 of r13c had not
+ended when the session that ran it stopped, so r13c has no final figure.
 
 Follow-up
 ---------
