@@ -52,6 +52,7 @@ p18     6fb1c4b     grid, wells part  not timed      not timed     not timed    
 p18     9a11bb8     grid, wells part  not timed      not timed     not timed      n/a       0 (*)      not read
 p19     0d51907     fill, part 5      not timed      not timed     not timed      n/a       0 (*)      not read
 r13     0d51907     ECO, stopped      -2.18 ns       -14.47 ns     +0.04 ns       0         not run    not read
+r13c    5c80f5c     ECO round 6       -0.67 ns       -5.44 ns      not read       0         not run    not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -320,3 +321,9 @@ Notes on the rows:
   stage's own last reports: setup at slow -2.18 ns (TNS -14.47 ns), hold
   at fast +0.04 ns after round 9. The ECO's fourth round built a chain of
   33 buffers on estimated wires, which read -2.57 ns once routed.
+- Trial r13c ran the ECO stage of commit 5c80f5c (chain guard, antenna
+  margin in round 5) on r13's base databases, copied into a clone of that
+  commit. The row gives its slow report after the first route (round 6):
+  -0.67 ns, against r13's -2.57 ns at the same point. Its round 7 stopped
+  at -0.409 ns on its estimates; its last rounds had not ended when the
+  session stopped (record r13).
