@@ -90,6 +90,8 @@ Probes on this GDS, in r13's clone after the stop:
    kit's maximum rule set,   M2.d 138, every other rule 0, every *Fil.* rule 0 (2,383 s);
    part 5, on a copy with    the M2.d markers are the emptied macros' pin stubs, as in
    the SRAM cells emptied    probe p19 (release 1.0's fill: 38 filler-space markers)
+   sign-off's routing group  OPEN, 5 of 6 items passed, 409 s: top_layer lists the 56
+   (--only routing, 4 jobs)  bond pads' TopMetal2 ports, as in r12 (the 'tool:' row)
    kit's stricter antenna    20 markers on two gates, two shapes each, each a cumulative
    deck ('signoff help       ratio repeated on every higher layer (1:16:29, two threads,
    closing'), run outside    beside the other probes):
