@@ -129,8 +129,10 @@ and 5c80f5c. Slow corner unless named:
 
 r12's round 7 ended at +0.409 ns. So the guard removes the chains, and the
 routed path no longer loses 2 ns, but the repair without buffering leaves
-setup about 0.4 ns short on the new placement. Rounds 9 and 10 of r13c had not
-ended when the session that ran it stopped, so r13c has no final figure.
+setup about 0.4 ns short on the new placement. In round 9 the antenna check at the
+kit's own limits found 20 nets over them after the routes of rounds 7 and 8,
+and their repair was being routed when the session that ran r13c stopped:
+r13c has no final figure.
 
 Follow-up
 ---------
