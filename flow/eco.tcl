@@ -38,6 +38,11 @@
 #   BALLINA_CAP_MARGIN   capacitance margin of the slow round's repair_design
 #                    and of the buffers that mend what it leaves, in
 #                    percent of each pin's limit (default 0)
+#   BALLINA_STAGE_LIMIT  a slow round buffers the nets of stages slower than
+#                    this, in ns, on paths within its setup margin
+#                    (default 0.8)
+#   BALLINA_CHAIN_LIMIT  a slow round takes out chains of more new buffers
+#                    than this in series (default 4)
 #   BALLINA_CLOCK_SLEW   a slow round buffers register clock pins whose slew
 #                    at the slow corner exceeds this, in ns (default: none)
 #   HOLD_SLACK_MARGIN, FILL_CELLS, FASTROUTE_TCL, RCX_RULES as in the flow
@@ -361,6 +366,54 @@ proc mend_clock_slew {limit} {
   utl::info FLW 972 "Mended clock-pin slew with $buffered buffers."
 }
 
+# Buffer the slow stages of the paths that miss setup
+# In run r13's layout the paths to u_core.u_lane[0].excess_s10 ran from
+# _43470_ (sg13g2_o21ai_1, the kit's only size) in the channel below model
+# SRAM M1 to a long-wire buffer 500 um west and back to its load above M1:
+# 138 fF of wire, 1.60 ns of gate delay at the slow corner, where a gate
+# stage takes 0.1 to 0.3 ns. repair_timing could not size the gate and
+# buffered the wire into chains on its estimates (33 buffers in r13's
+# fourth round, -2.57 ns once routed). Each net driven by a stage slower
+# than BALLINA_STAGE_LIMIT (0.8 ns unless set) on a path within the setup
+# margin gets an sg13g2_buf_16 beside its driver, which then drives only
+# that buffer. On the inputs of r13c's seventh round (probe p20) this
+# mended six stages of 1.37 to 1.83 ns and took the slow corner from -0.67
+# to -0.17 ns on the same extraction, and repair_timing then reached
+# +0.14 ns with one buffer and ten resized cells.
+proc mend_slow_stages {slack_limit stage_limit} {
+  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $slack_limit]
+  set nets {}
+  foreach path $paths {
+    set last ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$last ne "" && [get_property $pin direction] eq "output"} {
+        set delay [expr {$arrival - $last}]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$delay > $stage_limit && $iterm ne "NULL" && $iterm ne ""} {
+          set net [$iterm getNet]
+          set master [[$iterm getInst] getMaster]
+          if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && ![$master isBlock]
+              && ![string match sg13g2_IOPad* [$master getName]]
+              && [llength [$net getBTerms]] == 0 && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $iterm
+            puts "eco: slow stage [get_full_name $pin] ([$master getName]) [format %.3f $delay] ns on [$net getName]"
+          }
+        }
+      }
+      set last $arrival
+    }
+  }
+  dict for {name driver} $nets {
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [sta::find_net $name] \
+      -location [clamp_to_core $x $y] -buffer_name stage_mend -net_name stage_mend_net
+  }
+  utl::info FLW 975 "Mended [dict size $nets] stages slower than $stage_limit ns on paths within $slack_limit ns of setup."
+}
+
 # Remember every net's pins
 set block [ord::get_db_block]
 proc net_pins {net} {
@@ -393,12 +446,15 @@ foreach inst [$block getInsts] {
 # slow round then repairs setup again by sizing, pin swaps and cloning.
 # On r13's fourth round this took out the 33 and ended at -0.451 ns on the
 # estimates, against -0.408 ns with the chain.
+set stage_limit [expr {[info exists ::env(BALLINA_STAGE_LIMIT)] ? $::env(BALLINA_STAGE_LIMIT) : 0.8}]
 set chain_limit [expr {[info exists ::env(BALLINA_CHAIN_LIMIT)] ? $::env(BALLINA_CHAIN_LIMIT) : 4}]
 proc break_chains {masters limit} {
   set block [ord::get_db_block]
   set added {}
   foreach inst [$block getInsts] {
-    if {![dict exists $masters [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    # The buffers of mend_slow_stages stay: each replaces a slow stage
+    if {![dict exists $masters [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+        && ![string match stage_mend* [$inst getName]]} {
       dict set added [$inst getName] $inst
     }
   }
@@ -460,6 +516,7 @@ if {$corner eq "slow"} {
   # placement estimates: the extraction is read again before the mend.
   read_spef $::env(BALLINA_SPEF)
   mend_slew $cap_margin
+  mend_slow_stages $::env(BALLINA_SETUP_MARGIN) $stage_limit
   repair_timing -setup -setup_margin $::env(BALLINA_SETUP_MARGIN)
   if {[break_chains $masters $chain_limit]} {
     repair_timing -setup -setup_margin $::env(BALLINA_SETUP_MARGIN) -skip_buffering
