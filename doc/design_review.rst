@@ -6,8 +6,8 @@ working concrete cases through the requirements and the plan. A second review
 of the plan added cases R14 to R18, R19 was found while the pad table was
 drawn, R20 came from the placement runs, and R21 to R24 from the routed
 runs' sign-off and the feed probes of records r04 and r05, R25 and R26 from
-records r05 and r06, and R27 to R29 from release 1.0's GDS under every deck of
-the kit. Each row gives the failing
+records r05 and r06, R27 to R29 from release 1.0's GDS under every deck of
+the kit, and R30 from the ECO of run r13. Each row gives the failing
 case, its severity, the fix (or the reason for none) and the testbench run
 or flow run that covers it. Testbench runs are named by their plusarg
 (``test=workload`` and so on).
@@ -97,8 +97,13 @@ R28    medium    Fill bars that fill_region placed from a new    Footprints and 
                  origin were kept only from overlapping: 38      filler space, units pushed out of the free      sealed GDS (0 pairs, was 38 markers);
                  filler-space markers, 0.24 to 0.38 um apart     area removed; the script reads its result back  kit's extra part 5 on the release 1.1
                  against 0.42 (M2Fil.b, M3Fil.b, M4Fil.b, r12)   and fails on any pair under 0.42 um             GDS (make drc-every)
-R29    low       The kit's stricter antenna deck marks three     The ECO's last routing round repairs at 90%     the kit's stricter antenna deck on the
-                 gates at 200.2 to 205.2 against 200 (r11,       of each cumulative limit (the flow's margin     release 1.1 GDS (record r13)
-                 r12); the flow's check read the clock gate at   reaches partial ratios only) and restores the
-                 198.97                                          limits before writing
+R29    low       The kit's stricter antenna deck marks three     The ECO's first routing round (its fifth        the kit's stricter antenna deck on the
+                 gates at 200.2 to 205.2 against 200 (r11,       round) repairs at 90% of each cumulative limit  release 1.1 GDS (records r13 and r14)
+                 r12); the flow's check read the clock gate at   (the flow's margin reaches partial ratios
+                 198.97                                          only) and restores the limits before writing
+R30    high      On r13's placement an o21ai_1, the kit's only   The ECO's slow rounds buffer each stage slower  probe p20 (runs/r14_stage_mend.txt): the
+                 size, drove 138 fF round model SRAM M1 at       than 0.8 ns on a path within the setup margin   seventh round's inputs went from -0.67 ns
+                 1.60 ns; repair_timing buffered such wires in   with an sg13g2_buf_16 beside its driver, and    to +0.415 ns on estimates; the ECO's
+                 chains on estimates (33 in series), and the     take out chains of more than four new buffers   reports and sign-off of run r14
+                 ECO ended 2.18 ns short at slow (r13)
 =====  ========  ==============================================  ==============================================  ==========================================

@@ -370,8 +370,8 @@ proc mend_clock_slew {limit} {
 # In run r13's layout the paths to u_core.u_lane[0].excess_s10 ran from
 # _43470_ (sg13g2_o21ai_1, the kit's only size) in the channel below model
 # SRAM M1 to a long-wire buffer 500 um west and back to its load above M1:
-# 138 fF of wire, 1.60 ns of gate delay at the slow corner, where a gate
-# stage takes 0.1 to 0.3 ns. repair_timing could not size the gate and
+# 138 fF of wire, 1.60 ns of gate delay at the slow corner, where 32 of
+# the path's 33 later stages take 0.05 to 0.3 ns. repair_timing could not size the gate and
 # buffered the wire into chains on its estimates (33 buffers in r13's
 # fourth round, -2.57 ns once routed). Each net driven by a stage slower
 # than BALLINA_STAGE_LIMIT (0.8 ns unless set) on a path within the setup

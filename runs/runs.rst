@@ -53,6 +53,7 @@ p18     9a11bb8     grid, wells part  not timed      not timed     not timed    
 p19     0d51907     fill, part 5      not timed      not timed     not timed      n/a       0 (*)      not read
 r13     0d51907     ECO, stopped      -2.18 ns       -14.47 ns     +0.04 ns       0         not run    not read
 r13c    5c80f5c     ECO round 6       -0.67 ns       -5.44 ns      not read       0         not run    not read
+p20     6566a84     ECO round 7       +0.415 ns      0.0 ns        not read       n/a       not run    not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -327,3 +328,11 @@ Notes on the rows:
   -0.67 ns, against r13's -2.57 ns at the same point. Its round 7 stopped
   at -0.409 ns on its estimates; its last rounds had not ended when the
   session stopped (record r13).
+- Probe p20 read the worst slow path on r13c's inputs of the ECO's seventh
+  round: an sg13g2_o21ai_1 in the channel below model SRAM M1 drove 138 fF
+  round the macro at 1.60 ns. It then ran that round of flow/eco.tcl at
+  commit 6566a84 (slow stages buffered before repair_timing) on the same
+  inputs: 12 stages of 0.832 to 1.599 ns mended, and repair_timing went
+  from -0.901 to +0.415 ns on its estimates with 22 resized cells and no
+  new buffer, where r13c's round ended at -0.409 ns. The row's figures are
+  that round's estimates before its route (runs/r14_stage_mend.txt).
