@@ -54,6 +54,8 @@ p19     0d51907     fill, part 5      not timed      not timed     not timed    
 r13     0d51907     ECO, stopped      -2.18 ns       -14.47 ns     +0.04 ns       0         not run    not read
 r13c    5c80f5c     ECO round 6       -0.67 ns       -5.44 ns      not read       0         not run    not read
 p20     6566a84     ECO round 7       +0.415 ns      0.0 ns        not read       n/a       not run    not read
+r14t    6566a84     ECO, GDS          +0.11 ns       0.0 ns        +0.07 ns       0         not run    not read
+p21     ebc25af     ECO round 7       +0.403 ns      0.0 ns        +0.158 ns      n/a       not run    not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -336,3 +338,21 @@ Notes on the rows:
   from -0.901 to +0.415 ns on its estimates with 22 resized cells and no
   new buffer, where r13c's round ended at -0.409 ns. The row's figures are
   that round's estimates before its route (runs/r14_stage_mend.txt).
+- Trial r14t ran the ECO stage of commit 6566a84 (slow stages buffered),
+  then its report, GDS, seal ring and fill, on r13's base databases copied
+  into a clone of that commit; the flow before the ECO stage does not
+  change between 0d51907 and 6566a84. It ran 1:33:11 on 8 threads. The
+  row gives the ECO's last reports: setup +0.11 ns in the clk group at
+  slow (u_core.u_mbist_controller.fail[4]), hold +0.15 ns at slow and
+  +0.07 ns at fast after round 9. The report's worst setup figure, -0.15
+  ns, lies in its group 'path delay', on scan_en to the SCE pins of
+  u_core.u_spi_target's shift registers, which only the flow's
+  constraints time (scan_en left free); sign-off's modes hold scan_en
+  constant (record r14). GDS SHA-256 7260ea7e5344....
+- Probe p21 ran the ECO's seventh round with hold repaired at the slow
+  corner (commit ebc25af) on r14t's inputs of that round, where the first
+  route had left A_ADDR[0] of T0 and T1 at -0.005 ns of slow hold: 5 hold
+  buffers, slow hold +0.158 ns and setup +0.403 ns on its estimates. r14t's
+  own seventh round buffered that net in repair_design, and its final
+  slow hold reads +0.15 ns, so ebc25af was reverted (069a82d) and no full
+  run carries it.
