@@ -31,6 +31,9 @@
 #   BALLINA_ROUTE    1 for a routing round
 #   BALLINA_SETUP_MARGIN  setup margin of the slow corner's repair, in ns
 #   BALLINA_REPORT_ONLY  set to report the corner's timing and stop
+#   BALLINA_MEND_ONLY    set for a slow round that only buffers the pins
+#                    over or near their capacitance and slew limits and
+#                    the slow stages of paths within the setup margin
 #   BALLINA_SETUP_ONLY   set for a slow round that repairs slew,
 #                    capacitance and setup but leaves hold alone
 #   BALLINA_SKIP_ANTENNA set for a routing round that a later routing round
@@ -501,7 +504,21 @@ proc break_chains {masters limit} {
   return 1
 }
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && [info exists ::env(BALLINA_MEND_ONLY)]} {
+  # The last slow round mends only, on the routed extraction of every net
+  # The nets that round 7's repair_design adds are routed only in round 9,
+  # after the last slow repair, which read them on placement estimates. In
+  # run r14 two of them, sg13g2_buf_1 cells that repair_design put on nets
+  # that run between the trace SRAMs, came out at 325.1 fF against 300
+  # with four diodes of round 9 (fanout22718; sign-off's electrical group
+  # failed) and at 216 fF and 1.11 ns on the worst setup path
+  # (fanout22723; +0.112 ns at slow, where r12 had +0.240). This
+  # round buffers such pins and stages beside their drivers and changes
+  # nothing else: no repair_design, no repair_timing.
+  set cap_margin [expr {[info exists ::env(BALLINA_CAP_MARGIN)] ? $::env(BALLINA_CAP_MARGIN) : 0}]
+  mend_slew $cap_margin
+  mend_slow_stages $::env(BALLINA_SETUP_MARGIN) $stage_limit
+} elseif {$corner eq "slow"} {
   if {[info exists ::env(BALLINA_CLOCK_SLEW)]} {
     mend_clock_slew $::env(BALLINA_CLOCK_SLEW)
   }
