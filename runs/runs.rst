@@ -56,6 +56,7 @@ r13c    5c80f5c     ECO round 6       -0.67 ns       -5.44 ns      not read     
 p20     6566a84     ECO round 7       +0.415 ns      0.0 ns        not read       n/a       not run    not read
 r14t    6566a84     ECO, GDS          +0.11 ns       0.0 ns        +0.07 ns       0         not run    not read
 p21     ebc25af     ECO round 7       +0.403 ns      0.0 ns        +0.158 ns      n/a       not run    not read
+r14     6566a84     ECO, sign-off     +0.112 ns      0.0 ns        +0.067 ns      0         0 (*)      1.900 mm2 (52.6%)
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -356,3 +357,12 @@ Notes on the rows:
   own seventh round buffered that net in repair_design, and its final
   slow hold reads +0.15 ns, so ebc25af was reverted (069a82d) and no full
   run carries it.
+- r14 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone at
+  6566a84, the second release 1.1 candidate (record r14): 3:55:12, status
+  2. Sign-off ended SIGNOFF FAIL: 26 groups passed, electrical failed on
+  fanout22718/X at 325.1 fF against 300 at slow, routing open on its
+  'tool:' row. The clock report missed the plan's clk skew at typical,
+  0.807 ns against 0.8. The row's timing is sign-off's: setup +0.112 ns at
+  func slow, hold +0.067 ns at fast. DRC: 0 counted (906 Pad.fR inside
+  the bond pads' black boxes not counted), and the wells part reads 0
+  NW.b1. Its GDS (SHA-256 7260ea7e5344...) equals trial r14t's.
