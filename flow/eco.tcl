@@ -383,7 +383,7 @@ proc mend_clock_slew {limit} {
 # mended six stages of 1.37 to 1.83 ns and took the slow corner from -0.67
 # to -0.17 ns on the same extraction, and repair_timing then reached
 # +0.14 ns with one buffer and ten resized cells.
-proc mend_slow_stages {slack_limit stage_limit} {
+proc mend_slow_stages {slack_limit stage_limit {keep_delays 0}} {
   set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
     -slack_max $slack_limit]
   set nets {}
@@ -400,6 +400,7 @@ proc mend_slow_stages {slack_limit stage_limit} {
           set master [[$iterm getInst] getMaster]
           if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && ![$master isBlock]
               && ![string match sg13g2_IOPad* [$master getName]]
+              && !($keep_delays && [string match sg13g2_dlygate* [$master getName]])
               && [llength [$net getBTerms]] == 0 && ![dict exists $nets [$net getName]]} {
             dict set nets [$net getName] $iterm
             puts "eco: slow stage [get_full_name $pin] ([$master getName]) [format %.3f $delay] ns on [$net getName]"
@@ -416,6 +417,11 @@ proc mend_slow_stages {slack_limit stage_limit} {
   }
   utl::info FLW 975 "Mended [dict size $nets] stages slower than $stage_limit ns on paths within $slack_limit ns of setup."
 }
+# With keep_delays set, the stages of hold delay cells stay as they are. The
+# last slow round sets it, since no hold round follows it: in trial r14e
+# that round buffered the nets of three sg13g2_dlygate4sd3_1 cells, and
+# sign-off then found scan_in[2] to
+# u_core.u_host_bridge.infeasible_count[12] 0.035 ns short of hold at fast.
 
 # Remember every net's pins
 set block [ord::get_db_block]
@@ -517,7 +523,7 @@ if {$corner eq "slow" && [info exists ::env(BALLINA_MEND_ONLY)]} {
   # nothing else: no repair_design, no repair_timing.
   set cap_margin [expr {[info exists ::env(BALLINA_CAP_MARGIN)] ? $::env(BALLINA_CAP_MARGIN) : 0}]
   mend_slew $cap_margin
-  mend_slow_stages $::env(BALLINA_SETUP_MARGIN) $stage_limit
+  mend_slow_stages $::env(BALLINA_SETUP_MARGIN) $stage_limit 1
 } elseif {$corner eq "slow"} {
   if {[info exists ::env(BALLINA_CLOCK_SLEW)]} {
     mend_clock_slew $::env(BALLINA_CLOCK_SLEW)
