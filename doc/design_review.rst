@@ -7,7 +7,7 @@ of the plan added cases R14 to R18, R19 was found while the pad table was
 drawn, R20 came from the placement runs, and R21 to R24 from the routed
 runs' sign-off and the feed probes of records r04 and r05, R25 and R26 from
 records r05 and r06, R27 to R29 from release 1.0's GDS under every deck of
-the kit, and R30 from the ECO of run r13. Each row gives the failing
+the kit, R30 from the ECO of run r13, and R31 and R32 from run r14. Each row gives the failing
 case, its severity, the fix (or the reason for none) and the testbench run
 or flow run that covers it. Testbench runs are named by their plusarg
 (``test=workload`` and so on).
@@ -106,4 +106,14 @@ R30    high      On r13's placement an o21ai_1, the kit's only   The ECO's slow 
                  1.60 ns; repair_timing buffered such wires in   with an sg13g2_buf_16 beside its driver, and    to +0.415 ns on estimates; the ECO's
                  chains on estimates (33 in series), and the     take out chains of more than four new buffers   reports and sign-off of run r14
                  ECO ended 2.18 ns short at slow (r13)
+R31    high      The ECO's seventh round put sg13g2_buf_1        A slow round after round 9 buffers, on the      trial r14e: electrical 37 of 37; its hold
+                 fanout buffers on long nets between the trace   routed extraction, pins over or within 15% of   miss at fast (-0.035 ns, three delay
+                 SRAMs that were first routed in round 9, after  their capacitance and slew limits and slow      cells buffered) led to trial r14f, which
+                 the last slow repair: 325.1 fF against 300      stages of paths within the setup margin, hold   leaves delay cells alone (records r14
+                 (electrical FAIL) and 1.11 ns on the worst      delay cells left alone, and routes them         and runs table)
+                 setup path (+0.112 ns, r14)
+R32    medium    The clk registers under the engine_i clock      None yet: it needs a change in the tree stage   the clock report (make clock-report) of
+                 gate above T0 arrive at 2.791 ns at typical,    and a new run                                   the next candidate
+                 0.807 ns after the earliest, against the
+                 plan's 0.8 ns (r14)
 =====  ========  ==============================================  ==============================================  ==========================================

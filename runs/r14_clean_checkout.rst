@@ -348,13 +348,55 @@ Release run and views
 Neither was made on r14: its sign-off failed, so r14 is not a release
 candidate any more. ``make drc-every`` was not run on its GDS either.
 
+Trials r14e and r14f: a last slow round that only mends
+-------------------------------------------------------
+
+Commit 4ce24e4 adds round 10, a slow round on the routed extraction of
+round 9 that buffers pins over or within 15% of their capacitance and slew
+limits (mend_slew) and stages slower than 0.8 ns on paths within the
+setup margin (mend_slow_stages), beside their drivers, and routes what it
+changed; the reports become round 11. It changes nothing before round 10,
+so each trial ran rounds 10 and 11, the ECO's report and GDS, the seal
+ring and the fill, with the commands that ``make -n flow-eco`` prints, in a
+clone of the commit on a copy of r14's databases after round 9, and was
+judged by ``signoff run signoff/ballina.toml --only
+electrical,slack,antenna,clocks`` (8 jobs).
+
+.. code-block:: text
+
+   trial  commit   round 10 mended                    sign-off
+   r14e   4ce24e4  3 capacitance pins; 6 stages:      electrical 37 of 37; slack 74 of 78:
+                   _54310_, fanout22723, place16037   scan_in[2] to u_core.u_host_bridge.
+                   and three sg13g2_dlygate4sd3_1     infeasible_count[12] (SCD) -0.035 ns of
+                   (hold22800, hold21707, hold21130)  hold at fast, every mode; antenna and
+                                                      clocks pass
+   r14f   d998e3e  3 capacitance pins; 3 stages       electrical 37 of 37; slack 78 of 78;
+                   (delay cells left alone)           antenna and clocks pass
+
+   r14f, sign-off:  setup +0.237 ns func slow (scan_in[2] to infeasible_count[12]
+                    SCD), +2.031 typ, +2.953 fast; shift slow +0.314 (recovery)
+                    hold +0.157 ns slow, +0.154 typ, +0.066 fast (every mode)
+                    clock-pin slew at typical 93.9 ps
+   r14f, ECO's last slow report: clk group +0.24 ns; group 'path delay' -0.15 ns
+                    (scan_en to SCE, which sign-off does not time)
+   r14f, clock report at typical: MISSED, clk registers 1.984 to 2.792 ns,
+                    skew 0.808 ns against 0.8
+   r14f GDS: SHA-256 767f4e82f4017a9d851ea6778006c16247e3e80ed4623264a48349cb6cd0de4c
+
+On r14e's path the three delay cells stood after the scan_in[2] pad, each
+followed by its new sg13g2_buf_16 (stage_mend22865 to stage_mend22867);
+sign-off's fast extraction read the path at 1.461 ns against a required
+1.496 ns. d998e3e keeps delay cells out of the last round's stage mend,
+since no hold round follows it.
+
+r14f's sign-off groups other than these four (drc among them, below) and
+a fresh-clone run of d998e3e have not been run.
+
 Follow-up
 ---------
 
-- Commit 4ce24e4 adds a slow round after round 9 that only mends, on the
-  routed extraction of every net: pins over or within 15% of their
-  capacitance and slew limits, and stages slower than 0.8 ns on paths
-  within the setup margin; it routes what it changed (trial r14e, runs
-  table).
-- The clk skew at typical, 0.807 ns, needs a fix in the tree under the
-  engine_i clock gate or in its parent's branch across T0.
+- A fresh-clone ``make signoff`` of the next candidate, with
+  ``make drc-every`` on its GDS, the release run and the views.
+- The clk skew at typical, 0.807 ns in r14 and 0.808 ns in r14f, needs a
+  fix in the tree under the engine_i clock gate or in its parent's branch
+  across T0; the ECO does not touch the clock tree.

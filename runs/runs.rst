@@ -57,6 +57,8 @@ p20     6566a84     ECO round 7       +0.415 ns      0.0 ns        not read     
 r14t    6566a84     ECO, GDS          +0.11 ns       0.0 ns        +0.07 ns       0         not run    not read
 p21     ebc25af     ECO round 7       +0.403 ns      0.0 ns        +0.158 ns      n/a       not run    not read
 r14     6566a84     ECO, sign-off     +0.112 ns      0.0 ns        +0.067 ns      0         0 (*)      1.900 mm2 (52.6%)
+r14e    4ce24e4     ECO rounds 10-11  not read       not read      -0.035 ns      0         not run    not read
+r14f    d998e3e     ECO rounds 10-11  +0.237 ns      0.0 ns        +0.066 ns      0         see below  not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -366,3 +368,20 @@ Notes on the rows:
   func slow, hold +0.067 ns at fast. DRC: 0 counted (906 Pad.fR inside
   the bond pads' black boxes not counted), and the wells part reads 0
   NW.b1. Its GDS (SHA-256 7260ea7e5344...) equals trial r14t's.
+- Trials r14e and r14f ran the new ECO round 10 (a slow round that only
+  mends, on the routed extraction of round 9) and the reports of round 11,
+  then the ECO's report and GDS, the seal ring and the fill, in a clone
+  of the named commit on a copy of r14's databases after round 9; rounds
+  1 to 9 do not change between 6566a84 and d998e3e. Each was then judged
+  by ``signoff run signoff/ballina.toml --only
+  electrical,slack,antenna,clocks`` (8 jobs). r14e (4ce24e4) mended 3
+  capacitance pins and 6 slow stages: electrical passed, 37 of 37, and
+  slack failed on one endpoint, scan_in[2] to
+  u_core.u_host_bridge.infeasible_count[12] (SCD), -0.035 ns of hold at
+  fast in every mode, since three of the stages were hold delay cells on
+  that path (row: that hold figure). r14f (d998e3e) leaves delay cells
+  alone and mended 3 pins and 3 stages: electrical 37 of 37, slack 78 of
+  78, antenna and clocks pass; setup +0.237 ns at func slow, hold +0.066
+  ns at fast, clock-pin slew 93.9 ps at typical. Its GDS has SHA-256
+  767f4e82f401...; sign-off's drc group on it (4 jobs) is in the record
+  r14. The other groups were not run on r14f.

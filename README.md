@@ -9,7 +9,7 @@ for each module to the modulator. It is built in IHP SG13G2 at 120 MHz with a
 76-pad ring, an L-shaped core and seven SRAM macros, from SystemVerilog
 through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip, run r12](runs/routed.png)
+![Routed chip, run r14](runs/routed.png)
 
 The specification (Ballina-MPC specification), the ports, registers and
 protocols (Ballina-MPC interface) and the review table (Ballina-MPC design
@@ -18,18 +18,27 @@ review) are in doc/, with the pad list (Ballina-MPC pad list) and the integratio
 ## Release 1.1 (not made yet)
 
 Release 1.1 is to be the same design, RTL frozen, with its GDS clean under
-every deck of the kit. Its fixes are in: the trace pair's seam is 3.54 um,
-so that sign-off's black-box layout of T1 and T2 keeps no well shape of the
-other macro (9a11bb8; runs/r13_nwell_cause.txt); the tiled fill keeps the
-filler space between its own shapes (0d51907; runs/r13_fill_probe.txt); and
-the ECO's antenna repair keeps 10% of margin under the kit's cumulative
-limits (9fc3099, moved to the first routing round in aa2cbb9). The first
-candidate build, r13 at 0d51907, was stopped after its GDS: on the new
-placement the ECO's fourth round built a chain of 33 buffers on estimated
-wires, and the ECO's last report read the slow corner 2.18 ns short of
-setup (record r13). No release 1.1 exists until that is fixed at its cause
-and a candidate passes. Release 1.0 below stays the release, and its
-figures stay those of r12.
+every deck of the kit. Its layout fixes are in and proven: the trace
+pair's seam is 3.54 um, so that sign-off's black-box layout of T1 and T2
+keeps no well shape of the other macro (9a11bb8; runs/r13_nwell_cause.txt),
+and the tiled fill keeps the filler space between its own shapes
+(0d51907; runs/r13_fill_probe.txt). On run r14's GDS sign-off's wells part
+reads 0 NW.b1 (release 1.0: 516) and the fill's read-back finds no pair
+under 0.42 um.
+
+No candidate has passed yet. r13 (0d51907) was stopped after its GDS,
+2.18 ns short of setup at slow (record r13). r14 (6566a84), one
+`make signoff` in a fresh clone in 3:55:12, ended **SIGNOFF FAIL** on one
+pin, fanout22718/X at 325.1 fF against 300 at slow, and missed the plan's
+clk skew target at typical by 7 ps (0.807 ns against 0.8); setup passed
+at +0.112 ns at func slow, less than release 1.0's +0.240 ns (record r14,
+with its before-and-after table against r12). Commits 4ce24e4 and d998e3e
+add an ECO round that mends that pin and the lost margin; on r14's
+database it passes sign-off's electrical, slack, antenna and clocks groups
+with setup +0.237 ns at func slow (trial r14f, runs table). The skew is
+not fixed yet. `make drc-every`, the release run and the views have not run on a
+release 1.1 candidate. Release 1.0 below stays the release, and the
+targets table stays r12's.
 
 ## Release 1.0
 
@@ -175,7 +184,7 @@ Build output goes to build/, which may be a link to a cache folder.
 
 ## Open items
 
-Run r12 unless named. signoff/pending holds only routing:top_layer, a 'tool:' row.
+Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer, a 'tool:' row.
 
 - routing:top_layer stays open as a 'tool:' row: the command counts the
   bond pads' TopMetal2 ports (Sign-off, above), and routing:layers of the
@@ -214,7 +223,8 @@ Run r12 unless named. signoff/pending holds only routing:top_layer, a 'tool:' ro
   0d51907 fixes the fill: on release 1.0's sealed GDS the kit's part 5
   finds 0 (probe p19, runs/r13_fill_probe.txt). Release 1.0's GDS keeps
   the 38, since a new fill needs a new layout and sign-off. Every other
-  extra rule finds 0.
+  extra rule finds 0. On r14's GDS the fill's read-back finds no pair
+  under 0.42 um; `make drc-every` has not run on a release 1.1 candidate.
 - The wells part of every deck run since r06 reads 516 NW.b1 markers
   inside T1 and T2, which sign-off does not count. They are made by
   sign-off's black-box layout of the kit's macros, which keeps whole each
@@ -224,7 +234,8 @@ Run r12 unless named. signoff/pending holds only routing:top_layer, a 'tool:' ro
   wells rules on release 1.0's GDS with the macros' own layouts find no
   marker. The seam is 3.54 um from 9a11bb8, and the grid stage's wells part
   then reads 0 (probe p18, runs/r13_nwell_cause.txt); release 1.0's layout
-  keeps the 1.86 um seam.
+  keeps the 1.86 um seam. Sign-off's drc group on r14's GDS reads 0 in the
+  wells part (record r14).
 - The peak workload's window (doc/power_integrity.rst, Peak window) is
   short, about 480 ns, because it is the stretch in which every activity
   overlaps: a frame that completes during an update is held and sets
@@ -263,21 +274,51 @@ Run r12 unless named. signoff/pending holds only routing:top_layer, a 'tool:' ro
   whose round 9 repaired at the margin, the stricter deck marks none of
   release 1.0's three gates but two others, inside trace macros u_trace0
   (201.6 from Metal2 up) and u_trace3 (213.6 from Metal4 up), none over
-  220 (record r13); r13's layout is not a release.
-- The ECO stage builds long buffer chains on some layouts: r10's trial
-  r10_rc2_eco built 43 buffers in series, and r13, the first release 1.1
-  candidate, 33 in its fourth round, on estimated wires, which read -2.57
-  ns once routed; r13's ECO ended 2.18 ns short at the slow corner and the
-  build was stopped after its GDS (record r13). A guard that takes out
-  chains of more than four new buffers and repairs again by sizing was
-  tried on r13's fourth round: its first form, which gave remove_buffers
-  its list wrongly, removed every buffer of the design (not committed);
-  the committed form (5c80f5c) takes out the 33 and ends at -0.451 ns on
-  the round's estimates. Its first full ECO run, trial r13c on r13's
-  base databases, read -0.67 ns at slow after its first route (r13:
-  -2.57 ns), but its seventh round, without buffering, stopped at -0.409
-  ns on its estimates, where r12's reached +0.409 ns; so the ECO does not
-  yet close the new placement (record r13). Release 1.1 waits on this.
+  220 (record r13); r13's layout is not a release. r14's GDS, whose round
+  5 repaired at the margin, gives the same 20 markers on the same two gates
+  (51:29, run outside make; record r14): the margin does not reach them.
+- The ECO stage built long buffer chains on some layouts: r10's trial
+  r10_rc2_eco 43 buffers in series, r13 33 in its fourth round, on
+  estimated wires, which read -2.57 ns once routed (record r13). The cause
+  on r13's layout: a gate of the kit's only size driving a long wire round
+  a macro (an sg13g2_o21ai_1 driving 138 fF round model SRAM M1 at 1.60
+  ns), which repair_timing cannot size and buffered in chains (probe p20,
+  runs/r14_stage_mend.txt). 5c80f5c takes out chains of more than four new
+  buffers, and 6566a84 buffers each stage slower than 0.8 ns beside its
+  driver before the repair. r14's ECO built no chain, and its setup repair
+  ended above its 0.4 ns margin on estimates in rounds 1, 4 and 7 (record
+  r14).
+- r14's ECO left one capacitance miss and less setup margin than r12, both
+  from its seventh round: repair_design put sg13g2_buf_1 fanout buffers on
+  long nets between the trace SRAMs, which were first routed in round 9,
+  after the last slow repair. fanout22718/X read 325.1 fF against 300 at
+  slow (sign-off's electrical group failed), and fanout22723 took 1.11 ns
+  on the worst setup path, +0.112 ns at func slow against r12's +0.240 ns.
+  Commit 4ce24e4 adds a slow round after round 9 that only mends, on the
+  routed extraction of every net, and routes what it changes. Trial r14e
+  ran it on r14's round-9 database: sign-off's electrical group passed (37
+  of 37), but the round had buffered three hold delay cells on scan_in[2]'s
+  path, which then missed hold at fast by 0.035 ns. d998e3e leaves delay
+  cells alone in that round; trial r14f, the same on r14's database, passed
+  sign-off's antenna, electrical, slack and clocks groups, with setup
+  +0.237 ns at func slow and hold +0.066 ns at fast (runs table). Its
+  other groups and a fresh-clone run of d998e3e have not run.
+- The clock report on r14 missed the plan's clk skew target at typical:
+  0.807 ns against 0.8 (r12: 0.634 ns). The 262 flops of
+  u_core.u_sample_store.engine_i, under a clock gate above T0, arrive at
+  2.791 ns: their branch of the core tree crosses T0 from the channel
+  below it (0.630 ns for one stage), and the gated tree adds four levels.
+  It is not fixed; it needs a change in the tree stage and a new run.
+- The ECO repairs hold at the slow corner only in rounds 1 and 2, before
+  the first route. In trial r14t the first route left A_ADDR[0] of T0 and
+  T1 at -0.005 ns of slow hold; round 7's repair_design then buffered the
+  net, and the run ends at +0.155 ns at sign-off. A round-7 hold repair at
+  slow was probed (probe p21) and reverted, since no full run carries it.
+- The ECO's last reports read -0.15 ns in their group 'path delay', on
+  scan_en to the SCE pins of u_core.u_spi_target's shift registers. Only
+  the flow's constraints time these paths, which leave scan_en free so
+  that the flow repairs the shift paths' hold; sign-off's four modes hold
+  scan_en constant and do not time them (record r14).
 - Release 1.0 is made at commit 6fb1c4b with the design not signed off.
   Its release run (`signoff run signoff/ballina.toml --release` on r12's
   layout, 49:43) ended SIGNOFF FAIL on routing:top_layer alone, the
