@@ -382,6 +382,9 @@ electrical,slack,antenna,clocks`` (8 jobs).
    r14f, clock report at typical: MISSED, clk registers 1.984 to 2.792 ns,
                     skew 0.808 ns against 0.8
    r14f GDS: SHA-256 767f4e82f4017a9d851ea6778006c16247e3e80ed4623264a48349cb6cd0de4c
+   r14f, sign-off's drc group (--only drc, 4 jobs): PASS, 3 of 3 items, 2,517 s;
+                    906 Pad.fR inside the bond pads' black boxes not counted;
+                    front 0, wells 0, density 0
 
 On r14e's path the three delay cells stood after the scan_in[2] pad, each
 followed by its new sg13g2_buf_16 (stage_mend22865 to stage_mend22867);
@@ -389,8 +392,8 @@ sign-off's fast extraction read the path at 1.461 ns against a required
 1.496 ns. d998e3e keeps delay cells out of the last round's stage mend,
 since no hold round follows it.
 
-r14f's sign-off groups other than these four (drc among them, below) and
-a fresh-clone run of d998e3e have not been run.
+r14f's sign-off groups other than these five and a fresh-clone run of
+d998e3e have not been run.
 
 Follow-up
 ---------

@@ -58,7 +58,7 @@ r14t    6566a84     ECO, GDS          +0.11 ns       0.0 ns        +0.07 ns     
 p21     ebc25af     ECO round 7       +0.403 ns      0.0 ns        +0.158 ns      n/a       not run    not read
 r14     6566a84     ECO, sign-off     +0.112 ns      0.0 ns        +0.067 ns      0         0 (*)      1.900 mm2 (52.6%)
 r14e    4ce24e4     ECO rounds 10-11  not read       not read      -0.035 ns      0         not run    not read
-r14f    d998e3e     ECO rounds 10-11  +0.237 ns      0.0 ns        +0.066 ns      0         see below  not read
+r14f    d998e3e     ECO rounds 10-11  +0.237 ns      0.0 ns        +0.066 ns      0         0 (*)      not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -383,5 +383,7 @@ Notes on the rows:
   alone and mended 3 pins and 3 stages: electrical 37 of 37, slack 78 of
   78, antenna and clocks pass; setup +0.237 ns at func slow, hold +0.066
   ns at fast, clock-pin slew 93.9 ps at typical. Its GDS has SHA-256
-  767f4e82f401...; sign-off's drc group on it (4 jobs) is in the record
-  r14. The other groups were not run on r14f.
+  767f4e82f401.... Sign-off's drc group on it (``--only drc``, 4 jobs)
+  passed, 3 of 3 items, 2,517 s: 0 counted (906 Pad.fR inside the bond
+  pads' black boxes not counted), wells 0, density 0. The other groups
+  were not run on r14f.

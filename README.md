@@ -34,8 +34,8 @@ clk skew target at typical by 7 ps (0.807 ns against 0.8); setup passed
 at +0.112 ns at func slow, less than release 1.0's +0.240 ns (record r14,
 with its before-and-after table against r12). Commits 4ce24e4 and d998e3e
 add an ECO round that mends that pin and the lost margin; on r14's
-database it passes sign-off's electrical, slack, antenna and clocks groups
-with setup +0.237 ns at func slow (trial r14f, runs table). The skew is
+database it passes sign-off's electrical, slack, antenna, clocks and drc
+groups with setup +0.237 ns at func slow (trial r14f, runs table). The skew is
 not fixed yet. `make drc-every`, the release run and the views have not run on a
 release 1.1 candidate. Release 1.0 below stays the release, and the
 targets table stays r12's.
@@ -300,7 +300,7 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   of 37), but the round had buffered three hold delay cells on scan_in[2]'s
   path, which then missed hold at fast by 0.035 ns. d998e3e leaves delay
   cells alone in that round; trial r14f, the same on r14's database, passed
-  sign-off's antenna, electrical, slack and clocks groups, with setup
+  sign-off's antenna, electrical, slack, clocks and drc groups, with setup
   +0.237 ns at func slow and hold +0.066 ns at fast (runs table). Its
   other groups and a fresh-clone run of d998e3e have not run.
 - The clock report on r14 missed the plan's clk skew target at typical:
