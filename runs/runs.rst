@@ -382,8 +382,8 @@ Notes on the rows:
   that path (row: that hold figure). r14f (d998e3e) leaves delay cells
   alone and mended 3 pins and 3 stages: electrical 37 of 37, slack 78 of
   78, antenna and clocks pass; setup +0.237 ns at func slow, hold +0.066
-  ns at fast, clock-pin slew 93.9 ps at typical. Its GDS has SHA-256
-  767f4e82f401.... Sign-off's drc group on it (``--only drc``, 4 jobs)
+  ns at fast, clock-pin slew 93.9 ps at typical. Its GDS's SHA-256 begins
+  767f4e82f401. Sign-off's drc group on it (``--only drc``, 4 jobs)
   passed, 3 of 3 items, 2,517 s: 0 counted (906 Pad.fR inside the bond
   pads' black boxes not counted), wells 0, density 0. The other groups
   were not run on r14f.
