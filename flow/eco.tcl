@@ -46,6 +46,9 @@
 #                    (default 0.8)
 #   BALLINA_CHAIN_LIMIT  a slow round takes out chains of more new buffers
 #                    than this in series (default 4)
+#   BALLINA_CLOCK_WIRE   a slow round buffers clock sinks whose wire from
+#                    their driver takes longer than this at the slow corner,
+#                    in ns (default: none)
 #   BALLINA_CLOCK_SLEW   a slow round buffers register clock pins whose slew
 #                    at the slow corner exceeds this, in ns (default: none)
 #   HOLD_SLACK_MARGIN, FILL_CELLS, FASTROUTE_TCL, RCX_RULES as in the flow
@@ -326,6 +329,120 @@ proc mend_slew {cap_margin} {
   utl::info FLW 971 "Mended slew and capacitance with $buffered buffers ($skipped reported pins left alone)."
 }
 
+# Buffer the clock tree's slow wires
+# In run r14 the tree buffer clkbuf_2_3_1_core_clk, in the channel between
+# trace SRAMs T1 and T0, drove six leaf buffers spread from y = 1,318 to
+# 2,293 um, four of them beyond T0. Routed, five of those wires took 0.45
+# to 0.52 ns at the slow corner (0.39 to 0.45 ns at typical, against 0.15
+# to 0.18 ns on the tree stage's placement estimates), where no other wire
+# of the tree's 10,021 took more than 0.36 ns at slow (probe p30). The 256
+# registers under the engine_i clock gate, beyond T0, then arrived 0.807 ns
+# after the earliest clk register at typical, against the plan's 0.8 ns of
+# skew. Each clock sink whose wire from its driver takes longer than the
+# limit at the slow corner is buffered: sinks within 125 um of each other
+# share an sg13g2_buf_8 at their centre, fed by a chain of sg13g2_buf_8 no
+# more than 250 um apart, each placed clear of the macros. The round's
+# setup repair and the later hold rounds see the changed latency.
+proc clear_of_macros {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / 1000.0 - 5}]
+    set y0 [expr {[$box yMin] / 1000.0 - 5}]
+    set x1 [expr {[$box xMax] / 1000.0 + 5}]
+    set y1 [expr {[$box yMax] / 1000.0 + 5}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      # To the nearest edge
+      set moves [lsort -real -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+      lassign [lindex $moves 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+proc clock_sta_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+proc mend_clock_wires {limit} {
+  set block [ord::get_db_block]
+  set spacing 250.0
+  set added 0
+  set slow_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_IOPad* [$master getName]]} {
+      continue
+    }
+    set start [get_property [clock_sta_pin $driver] arrival_max_rise]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set arrival [get_property [clock_sta_pin $iterm] arrival_max_rise]
+      if {$arrival ne "" && $start ne "" && $arrival - $start > $limit} {
+        puts "eco: clock wire [$net getName] to [[$iterm getInst] getName] takes [format %.3f [expr {$arrival - $start}]] ns"
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] > 0} {
+      lappend slow_nets [list $net $driver $far]
+    }
+  }
+  foreach entry $slow_nets {
+    lassign $entry net driver far
+    lassign [$driver getAvgXY] found ox oy
+    set ox [expr {$ox / 1000.0}]
+    set oy [expr {$oy / 1000.0}]
+    while {[llength $far] > 0} {
+      # The first sink and the slow sinks near it form a group
+      lassign [[lindex $far 0] getAvgXY] found sx sy
+      set group {}
+      set rest {}
+      foreach iterm $far {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $sx) + abs($y - $sy) <= $spacing / 2 * 1000} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set far $rest
+      set gx 0.0
+      set gy 0.0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        set gx [expr {$gx + $x / 1000.0 / [llength $group]}]
+        set gy [expr {$gy + $y / 1000.0 / [llength $group]}]
+      }
+      set loads [lmap iterm $group {clock_sta_pin $iterm}]
+      set steps [expr {max(1, int(ceil((abs($gx - $ox) + abs($gy - $oy)) / $spacing)))}]
+      for {set step $steps} {$step > 0} {incr step -1} {
+        set fraction [expr {double($step) / $steps}]
+        set location [clear_of_macros [expr {$ox + ($gx - $ox) * $fraction}] [expr {$oy + ($gy - $oy) * $fraction}]]
+        set location [clamp_to_core [expr {round([lindex $location 0] * 1000)}] [expr {round([lindex $location 1] * 1000)}]]
+        set first [lindex $group 0]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
+          -buffer_name clock_wire_mend -net_name clock_wire_mend_net
+        set buffer [[[$first getNet] getFirstOutput] getInst]
+        set loads [list [clock_sta_pin [$buffer findITerm A]]]
+        set group [list [$buffer findITerm A]]
+        incr added
+      }
+    }
+  }
+  utl::info FLW 976 "Mended [llength $slow_nets] clock nets with wires slower than $limit ns with $added buffers."
+}
+
 # Buffer the clock pins whose leaf wire is too slow
 # r08's leaf clknet_2_0_0_u_core.u_sample_store.g_fill[6].u_v2_gate.gated_clk
 # ran from an sg13g2_buf_16 in the channel between trace SRAMs T0 and T1 to
@@ -525,6 +642,9 @@ if {$corner eq "slow" && [info exists ::env(BALLINA_MEND_ONLY)]} {
   mend_slew $cap_margin
   mend_slow_stages $::env(BALLINA_SETUP_MARGIN) $stage_limit 1
 } elseif {$corner eq "slow"} {
+  if {[info exists ::env(BALLINA_CLOCK_WIRE)]} {
+    mend_clock_wires $::env(BALLINA_CLOCK_WIRE)
+  }
   if {[info exists ::env(BALLINA_CLOCK_SLEW)]} {
     mend_clock_slew $::env(BALLINA_CLOCK_SLEW)
   }
