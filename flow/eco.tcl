@@ -535,10 +535,12 @@ proc mend_slow_stages {slack_limit stage_limit {keep_delays 0}} {
   utl::info FLW 975 "Mended [dict size $nets] stages slower than $stage_limit ns on paths within $slack_limit ns of setup."
 }
 # With keep_delays set, the stages of hold delay cells stay as they are. The
-# last slow round sets it, since no hold round follows it: in trial r14e
-# that round buffered the nets of three sg13g2_dlygate4sd3_1 cells, and
+# last slow round sets it: in trial r14e that round, with no hold round
+# after it, buffered the nets of three sg13g2_dlygate4sd3_1 cells, and
 # sign-off then found scan_in[2] to
 # u_core.u_host_bridge.infeasible_count[12] 0.035 ns short of hold at fast.
+# A fast hold round now follows it (round 10h), and the delay cells stay
+# out of its mend all the same, so that the hold round does not undo it.
 
 # Remember every net's pins
 set block [ord::get_db_block]
@@ -637,7 +639,8 @@ if {$corner eq "slow" && [info exists ::env(BALLINA_MEND_ONLY)]} {
   # failed) and at 216 fF and 1.11 ns on the worst setup path
   # (fanout22723; +0.112 ns at slow, where r12 had +0.240). This
   # round buffers such pins and stages beside their drivers and changes
-  # nothing else: no repair_design, no repair_timing.
+  # nothing else: no repair_design, no repair_timing. A fast hold round
+  # follows it and routes its nets (flow/Makefile.inc, round 10h).
   set cap_margin [expr {[info exists ::env(BALLINA_CAP_MARGIN)] ? $::env(BALLINA_CAP_MARGIN) : 0}]
   mend_slew $cap_margin
   mend_slow_stages $::env(BALLINA_SETUP_MARGIN) $stage_limit 1
