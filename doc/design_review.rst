@@ -7,8 +7,8 @@ of the plan added cases R14 to R18, R19 was found while the pad table was
 drawn, R20 came from the placement runs, and R21 to R24 from the routed
 runs' sign-off and the feed probes of records r04 and r05, R25 and R26 from
 records r05 and r06, R27 to R29 from release 1.0's GDS under every deck of
-the kit, R30 from the ECO of run r13, and R31 and R32 from run r14. Each row gives the failing
-case, its severity, the fix (or the reason for none) and the testbench run
+the kit, R30 from the ECO of run r13, R31 and R32 from run r14, and R33
+from trial r15t. Each row gives the failing case, its severity, the fix (or the reason for none) and the testbench run
 or flow run that covers it. Testbench runs are named by their plusarg
 (``test=workload`` and so on).
 
@@ -112,8 +112,15 @@ R31    high      The ECO's seventh round put sg13g2_buf_1        A slow round af
                  the last slow repair: 325.1 fF against 300      stages of paths within the setup margin, hold   leaves delay cells alone (records r14
                  (electrical FAIL) and 1.11 ns on the worst      delay cells left alone, and routes them         and runs table)
                  setup path (+0.112 ns, r14)
-R32    medium    The clk registers under the engine_i clock      None yet: it needs a change in the tree stage   the clock report (make clock-report) of
-                 gate above T0 arrive at 2.791 ns at typical,    and a new run                                   the next candidate
-                 0.807 ns after the earliest, against the
-                 plan's 0.8 ns (r14)
+R32    medium    The clk registers under the engine_i clock      ECO rounds 1 and 4 buffer each clock sink       probe p30 and trial r15t
+                 gate above T0 arrive at 2.791 ns at typical,    whose wire takes over 0.4 ns at slow with a     (runs/r15_clock_wire.txt): clock report
+                 0.807 ns after the earliest, against the        chain of sg13g2_buf_8 no more than 250 um       0.762 ns at typical; trial r15u
+                 plan's 0.8 ns (r14): clkbuf_2_3_1's routed      apart, clear of the macros (dfeba67)
+                 wires across T0 take 0.45 to 0.52 ns at slow,
+                 estimated at 0.15 to 0.18 ns by the tree stage
+R33    high      The last slow round mended nets after the       Round 10 only edits; a fast round 10h           trial r15u: sign-off's slack group
+                 last hold repair and routed them: a slew        repairs hold and routes round 10's nets with    (runs/r15_clock_wire.txt)
+                 buffer on host_model_din[8] left A_DIN[8] of    its own (e1395c7)
+                 model SRAM M1 0.076 ns short of hold at fast
+                 (trial r15t)
 =====  ========  ==============================================  ==============================================  ==========================================

@@ -59,6 +59,10 @@ p21     ebc25af     ECO round 7       +0.403 ns      0.0 ns        +0.158 ns    
 r14     6566a84     ECO, sign-off     +0.112 ns      0.0 ns        +0.067 ns      0         0 (*)      1.900 mm2 (52.6%)
 r14e    4ce24e4     ECO rounds 10-11  not read       not read      -0.035 ns      0         not run    not read
 r14f    d998e3e     ECO rounds 10-11  +0.237 ns      0.0 ns        +0.066 ns      0         0 (*)      not read
+p30     6566a84     r14 clock tree    n/a            n/a           n/a            n/a       n/a        n/a
+r15t    dfeba67     ECO, 4 groups     +0.381 ns      0.0 ns        -0.076 ns      0         not run    not read
+r15     dfeba67     ECO, stopped      not read       not read      not read       0         not run    not read
+r15u    e1395c7     ECO rounds 10-11  +0.380 ns      0.0 ns        +0.090 ns      0         0 (*)      not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -387,3 +391,33 @@ Notes on the rows:
   passed, 3 of 3 items, 2,517 s: 0 counted (906 Pad.fR inside the bond
   pads' black boxes not counted), wells 0, density 0. The other groups
   were not run on r14f.
+- Probe p30 read r14's clock tree on its final database at the typical
+  corner, and the wire delay of each of the tree's 10,021 sink wires at
+  slow and at typical on sign-off's extraction and on placement
+  estimates. clkbuf_2_3_1_core_clk's wires across T0 took 0.45 to 0.52 ns
+  at slow (estimated at 0.15 to 0.18 ns at typical); no other wire took
+  over 0.36 ns. It then ran the ECO's first round of commit dfeba67 on
+  r14's round-1 inputs: five clock-wire buffers (runs/r15_clock_wire.txt).
+- Trial r15t ran the ECO stage of dfeba67, its report and GDS, the seal
+  ring and the fill on r14's base databases (2:10:26), and was judged by
+  ``signoff run signoff/ballina.toml --only
+  electrical,slack,antenna,clocks`` (4 jobs), stopped before clocks
+  ended: electrical 37 of 37 and antenna pass; slack failed, 70 of 78,
+  on model_low_word[8] to A_DIN[8] of model SRAM M1, -0.076 ns of hold at
+  fast and -0.040 ns at typical (row: the fast figure). Setup +0.381 ns
+  at func slow. The clock report met every target: clk skew 0.762 ns at
+  typical.
+- r15 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone at
+  dfeba67, started beside r15t and stopped by hand in the ECO's third
+  round once r15t showed the hold miss. Its base 6_final.odb has the
+  SHA-256 of r14's, and its ECO databases through round 2t those of
+  r15t's.
+- Trial r15u ran rounds 10, 10h and 11 of commit e1395c7, the ECO's
+  report and GDS, the seal ring and the fill, on r15t's databases through
+  round 9 (42:32), then the full ``signoff run signoff/ballina.toml`` (12
+  jobs): 27 groups passed, routing open on its 'tool:' row, record failed
+  on excepted_endpoints (20,488 against release 1.0's recorded 20,396).
+  Setup +0.380 ns at func slow, hold +0.090 ns at fast, +0.253 ns at
+  slow. DRC 0 counted (906 Pad.fR not counted; wells 0). The clock report
+  met every target, clk skew 0.762 ns at typical. GDS SHA-256 begins
+  0e7c4a30ee3a (runs/r15_clock_wire.txt).

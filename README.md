@@ -26,19 +26,46 @@ and the tiled fill keeps the filler space between its own shapes
 reads 0 NW.b1 (release 1.0: 516) and the fill's read-back finds no pair
 under 0.42 um.
 
-No candidate has passed yet. r13 (0d51907) was stopped after its GDS,
-2.18 ns short of setup at slow (record r13). r14 (6566a84), one
+No candidate has passed a full run yet. r13 (0d51907) was stopped after
+its GDS, 2.18 ns short of setup at slow (record r13). r14 (6566a84), one
 `make signoff` in a fresh clone in 3:55:12, ended **SIGNOFF FAIL** on one
 pin, fanout22718/X at 325.1 fF against 300 at slow, and missed the plan's
 clk skew target at typical by 7 ps (0.807 ns against 0.8); setup passed
 at +0.112 ns at func slow, less than release 1.0's +0.240 ns (record r14,
 with its before-and-after table against r12). Commits 4ce24e4 and d998e3e
-add an ECO round that mends that pin and the lost margin; on r14's
-database it passes sign-off's electrical, slack, antenna, clocks and drc
-groups with setup +0.237 ns at func slow (trial r14f, runs table). The skew is
-not fixed yet. `make drc-every`, the release run and the views have not run on a
-release 1.1 candidate. Release 1.0 below stays the release, and the
-targets table stays r12's.
+add an ECO round that mends that pin and the lost margin (trial r14f,
+runs table).
+
+The skew miss came from one tree net: routed, the wires of
+clkbuf_2_3_1_core_clk that cross T0 took 0.45 to 0.52 ns at slow, where
+the tree stage had estimated them at 0.15 to 0.18 ns and no other tree
+wire took over 0.36 ns (probe p30). Commit dfeba67 lets the ECO's slow
+rounds 1 and 4 buffer such wires; trial r15t then met the skew target,
+0.762 ns at typical, but missed hold at fast by 0.076 ns on a path whose
+net the last slow round had buffered after the last hold repair. Commit
+e1395c7 follows that round with a fast hold round. Trial r15u, its ECO
+rounds 10 to 11 on r15t's databases, gives:
+
+- the full sign-off run (`signoff run signoff/ballina.toml`, 12 jobs) on
+  r15u's layout: 27 groups passed, routing open on its 'tool:' row alone,
+  and the record group failed on one figure, excepted_endpoints 20,488
+  against release 1.0's 20,396 in runs/signoff.csv, which a `--record`
+  run of the candidate rewrites. Setup +0.380 ns at func slow (release
+  1.0: +0.240), hold +0.090 ns at fast (+0.044); electrical 37 of 37; DRC
+  0 counted (906 Pad.fR inside the bond pads' black boxes not counted;
+  wells 0; the kit's extra rules left out); LVS 26 of 26; power 91.83 mW;
+  IR 0.318% at worst;
+- the project's clock report at typical: every clock meets the plan's
+  targets, clk registers 1.979 to 2.740 ns, 0.762 ns of skew;
+- GDS SHA-256 0e7c4a30ee3a41e0592923ffde8f0431cee174ce8939338ecf550284cbb1780f
+  (runs/r15_clock_wire.txt).
+
+The release 1.1 candidate is commit e1395c7. Its fresh-clone
+`make signoff`, `make drc-every` on its GDS, the release run and the views
+have not run yet. The every-deck run may use r15u's GDS if the clean
+run's has the same SHA-256: the ECO's databases of r15t repeat those of
+the stopped run r15 of dfeba67 byte for byte (runs/r15_clock_wire.txt).
+Release 1.0 below stays the release, and the targets table stays r12's.
 
 ## Release 1.0
 
@@ -190,7 +217,9 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   bond pads' TopMetal2 ports (Sign-off, above), and routing:layers of the
   floorplan check stands in. It is the only item between r12 and SIGNOFF
   PASS, and the release run fails on it, since a release admits no pending
-  row.
+  row. Tried again at signoff 1.6d on r14's layout (`signoff run
+  signoff/ballina.toml --only routing`, 596 s, 2026-12-26): the same 56
+  nets, the bond pads' TopMetal2 ports, and 5 of 6 routing items passed.
 - The flow's own final database misses setup by 1.89 ns (TNS -6.65 ns) on
   the ECO's extraction in r08 to r12 (the ECO stage closes it); the
   target for it (within 0.3 ns) is not met in any clean-checkout run.
@@ -304,11 +333,30 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   +0.237 ns at func slow and hold +0.066 ns at fast (runs table). Its
   other groups and a fresh-clone run of d998e3e have not run.
 - The clock report on r14 missed the plan's clk skew target at typical:
-  0.807 ns against 0.8 (r12: 0.634 ns). The 262 flops of
-  u_core.u_sample_store.engine_i, under a clock gate above T0, arrive at
-  2.791 ns: their branch of the core tree crosses T0 from the channel
-  below it (0.630 ns for one stage), and the gated tree adds four levels.
-  It is not fixed; it needs a change in the tree stage and a new run.
+  0.807 ns against 0.8 (r12: 0.634 ns). The 256 registers behind
+  u_core.u_sample_store.u_engine_i_gate, above T0, arrived at 2.791 ns.
+  Cause (probe p30, runs/r15_clock_wire.txt): clkbuf_2_3_1_core_clk, in
+  the channel between T1 and T0, drives leaf buffers on both sides of T0,
+  and its routed wires took 0.45 to 0.52 ns at slow, the only tree wires
+  over 0.36 ns; the tree stage, which balances on placement estimates,
+  read them at 0.15 to 0.18 ns at typical. dfeba67 has the ECO's slow
+  rounds 1 and 4 buffer every clock wire over 0.4 ns at slow with a chain
+  of sg13g2_buf_8 clear of the macros (five buffers here). Trials r15t and
+  r15u meet the target: clk registers 1.979 to 2.741 and 2.740 ns, 0.762 ns
+  of skew.
+  No fresh-clone run carries it yet.
+- Trial r15t (dfeba67) missed hold at fast by 0.076 ns (0.040 ns at
+  typical), model_low_word[8] to A_DIN[8] of model SRAM M1: the ECO's
+  last slow round, which mends only and routed its own nets, buffered
+  that path's net after the last hold repair. e1395c7 makes that round
+  edit only and adds a fast round 10h that repairs hold and routes its
+  nets; trial r15u reads +0.090 ns of hold at fast (review R33).
+- Less recovery margin at slow in shift and capture: +0.265 ns in trial
+  r15u (r14 +0.314 ns, r12 +1.553 ns), rst_n to a command-sender RESET_B
+  under the functional set_max_delay. The reset reaches the flops through
+  22 stages of fanout buffers, most of them sg13g2_buf_1 and buf_2 from
+  the flow's and the ECO's repair_design, 7.74 ns in all. It passes; the
+  cause of the loss against r12 was not traced further.
 - The ECO repairs hold at the slow corner only in rounds 1 and 2, before
   the first route. In trial r14t the first route left A_ADDR[0] of T0 and
   T1 at -0.005 ns of slow hold; round 7's repair_design then buffered the
