@@ -306,6 +306,8 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   220 (record r13); r13's layout is not a release. r14's GDS, whose round
   5 repaired at the margin, gives the same 20 markers on the same two gates
   (51:29, run outside make; record r14): the margin does not reach them.
+  Trial r15u's GDS gives the same 20 markers (59:34,
+  runs/r15_clock_wire.txt).
 - The ECO stage built long buffer chains on some layouts: r10's trial
   r10_rc2_eco 43 buffers in series, r13 33 in its fourth round, on
   estimated wires, which read -2.57 ns once routed (record r13). The cause
