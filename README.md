@@ -9,7 +9,7 @@ for each module to the modulator. It is built in IHP SG13G2 at 120 MHz with a
 76-pad ring, an L-shaped core and seven SRAM macros, from SystemVerilog
 through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip, run r14](runs/routed.png)
+![Routed chip, trial r15u (written by make image STYLE=routed)](runs/routed.png)
 
 The specification (Ballina-MPC specification), the ports, registers and
 protocols (Ballina-MPC interface) and the review table (Ballina-MPC design
