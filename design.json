@@ -66,7 +66,8 @@
       "+test=resets",
       "+test=sync",
       "+test=trace",
-      "+test=capture"
+      "+test=capture",
+      "+test=streams"
     ]
   },
   "spec": "doc/plan.rst",

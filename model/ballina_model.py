@@ -76,11 +76,14 @@ def balance(v1, k_bal, q_ref, dev_limit):
     return targets
 
 
-def in_window(command, previous, step_limit):
-    for value, prev in zip(command, previous):
+def in_window(command, previous, step_limit, ready=None):
+    """Every field in 0 to 511 and within the step limit of the previous and the ready command."""
+    if ready is None:
+        ready = previous
+    for value, prev, held in zip(command, previous, ready):
         if value < 0 or value > 511:
             return False
-        if abs(value - prev) > step_limit:
+        if abs(value - prev) > step_limit or abs(value - held) > step_limit:
             return False
     return True
 
@@ -225,8 +228,8 @@ def lane(command, params, q_target):
     }
 
 
-def key(command, previous, step_limit, params, q_target):
-    if not in_window(command, previous, step_limit):
+def key(command, previous, step_limit, params, q_target, ready=None):
+    if not in_window(command, previous, step_limit, ready):
         return KEY_MAX
     result = lane(command, params, q_target)
     if result["zvs_ok"]:
@@ -255,17 +258,25 @@ def select(held_key, held_command, candidates):
     return held_key, held_command
 
 
-def module_update(previous, params, q_target, step_limit, coarse_offsets, fine_offsets):
+def module_update(previous, params, q_target, step_limit, coarse_offsets, fine_offsets, ready=None):
+    """Coarse and fine pass of one module.
+
+    previous is the module's last sent command when its bank is loaded, and
+    ready the command of the frame that was ready at the update's start. The
+    coarse pass is based on the ready command, which the module also keeps
+    when no candidate is in window.
+    """
+    base = previous if ready is None else ready
     coarse = []
     for offsets in coarse_offsets:
-        command = candidate(previous, offsets, step_limit, True)
-        coarse.append((key(command, previous, step_limit, params, q_target), command))
-    coarse_key, coarse_command = select(KEY_MAX, previous, coarse)
+        command = candidate(base, offsets, step_limit, True)
+        coarse.append((key(command, previous, step_limit, params, q_target, ready), command))
+    coarse_key, coarse_command = select(KEY_MAX, base, coarse)
 
     fine = []
     for offsets in fine_offsets:
         command = candidate(coarse_command, offsets, step_limit, False)
-        fine.append((key(command, previous, step_limit, params, q_target), command))
+        fine.append((key(command, previous, step_limit, params, q_target, ready), command))
     final_key, final_command = select(coarse_key, coarse_command, fine)
     return {
         "command": final_command,
@@ -276,8 +287,13 @@ def module_update(previous, params, q_target, step_limit, coarse_offsets, fine_o
     }
 
 
-def update(words, registers, table, records, previous):
-    """One update: frame words, register values, candidate tables, model records, previous commands."""
+def update(words, registers, table, records, previous, ready=None):
+    """One update: frame words, register values, candidate tables, model records, previous commands.
+
+    previous[m] is module m's last sent command when its bank is loaded. ready
+    is the frame that was ready at the update's start (a list of commands), or
+    None when no frame was ready.
+    """
     v1, v2, current = sample_store(words)
     targets = balance(v1, registers["k_bal"], registers["q_ref"], registers["dev_limit"])
     step_limit = registers["step_limit"]
@@ -288,7 +304,7 @@ def update(words, registers, table, records, previous):
         address = record_address(m, v1[m])
         params = setup(records[address], v1[m], v2[m])
         result = module_update(previous[m], params, targets[m], step_limit,
-                               coarse_offsets, fine_offsets)
+                               coarse_offsets, fine_offsets, None if ready is None else ready[m])
         result["address"] = address
         result["q_target"] = targets[m]
         modules.append(result)

@@ -43,6 +43,7 @@ class Case:
         }
         self.extra = 0
         self.extra2 = 0
+        self.later_writes = []
 
     # Register images
 
@@ -98,11 +99,17 @@ class Case:
 
     # Expected updates
 
-    def add_update(self, frame, previous, registers=None):
+    def add_update(self, frame, previous, registers=None, ready=None, streamed_from=model.MODULES):
+        """Expected update from the commands last sent at its start and the ready frame, if any.
+
+        A stream of the ready frame in mid-update reaches the modules from
+        streamed_from on before their setup, so they take it as previous.
+        """
         regs = dict(self.registers)
         if registers:
             regs.update(registers)
-        result = model.update(self.frames[frame], regs, self.table, self.records, previous)
+        seen = [ready[m] if ready and m >= streamed_from else previous[m] for m in range(model.MODULES)]
+        result = model.update(self.frames[frame], regs, self.table, self.records, seen, ready)
         result["frame"] = frame
         result["previous"] = list(previous)
         result["step_limit"] = regs["step_limit"]
@@ -137,6 +144,7 @@ class Case:
                 record[4 + m] = model.pack_command(result["previous"][m])
                 record[20 + m] = model.pack_command(result["commands"][m])
                 record[36 + m] = result["keys"][m]
+            record[52] = result.get("sync_cycle", 0)
             records.extend(record)
         header[5] = len(self.updates)
         header[6] = place(records)
@@ -153,6 +161,9 @@ class Case:
         header[17] = model.COARSE_PER_LANE
         header[18] = model.FINE_PER_LANE
         header[19] = self.extra2
+        if self.later_writes:
+            header[20] = len(self.later_writes)
+            header[21] = place([value for pair in self.later_writes for value in pair])
         words = header + body
         assert len(words) <= CASE_WORDS, f"{self.name}: {len(words)} words"
         return words
@@ -323,8 +334,9 @@ def case_workload():
 
     # Peak segment: frame 6 comes late, so frame 7 starts before record 6 is
     # sent, record 6 is sent during update 7, and record 8 replaces record 7
-    peak_7 = case.add_update(frames[7], steady[5]["commands"])
-    peak_8 = case.add_update(frames[8], steady[6]["commands"])
+    # Record 6 is ready when updates 7 and 8 start, and record 7 when update 8 starts.
+    peak_7 = case.add_update(frames[7], steady[5]["commands"], ready=steady[6]["commands"])
+    peak_8 = case.add_update(frames[8], steady[6]["commands"], ready=peak_7["commands"])
     chain(case, frames[9:], peak_8["commands"])
     assert peak_7["commands"] != peak_8["commands"]
     assert all(result["infeasible"] == 0 for result in case.updates), "workload must stay feasible"
@@ -411,6 +423,11 @@ def case_bist():
     add_checks(case, 4)
     frame = case.add_frame(random_frame(rng, bins))
     case.add_update(frame, [safe] * model.MODULES)
+
+    # Frames that complete while the engine is stopped start no update, so
+    # after the last BIST run the first update is that of a later frame
+    case.extra = case.add_frame(random_frame(rng, bins))
+    case.add_update(case.add_frame(random_frame(rng, bins)), [safe] * model.MODULES)
     assert all(result["infeasible"] == 0 for result in case.updates)
     return case
 
@@ -544,8 +561,9 @@ def case_sync():
     u0 = case.add_update(frames[0], [safe] * model.MODULES)
     u1 = case.add_update(frames[1], u0["commands"])
     u2 = case.add_update(frames[2], u1["commands"])
-    case.add_update(frames[3], u2["commands"])
-    u4 = case.add_update(frames[4], u2["commands"])
+    u3 = case.add_update(frames[3], u2["commands"])
+    # Frame 4 is held until update 3 ends, so record 3 is ready at its start
+    u4 = case.add_update(frames[4], u2["commands"], ready=u3["commands"])
     case.add_update(frames[5], u4["commands"])
     assert all(result["infeasible"] == 0 for result in case.updates)
     return case
@@ -580,9 +598,93 @@ def case_capture():
     return case
 
 
+# Sustained run with a stream in every update
+# Module m's bank is loaded about 44 m - 10 cycles after its frame completes
+# (m >= 3, modules 0 to 2 by cycle 40), and a stream reaches module m about
+# 4 m + 11 cycles after the sync pin rises. Each sync is placed halfway
+# between two modules' setups, so the first module that takes the streamed
+# command as its previous one is known to within about 22 cycles.
+STREAM_FROM = [16, 15, 12, 8, 3, 5, 11, 16, 13, 9, 4]
+FIRST_SYNC_CYCLE = 500
+DISCARD_SYNC_CYCLE = 384
+
+
+def sync_cycle(streamed_from):
+    return 680 if streamed_from == model.MODULES else 44 * streamed_from - 43
+
+
+def stream_tables(case, rng):
+    """Case A of the stream rule: coarse sets of +255 and -256, zero thresholds and weight."""
+    case.configure(k_bal=0, q_ref=0, dev_limit=0, step_limit=16, cand_set=0, safe=(256, 256, 256))
+
+    # Set 0 is words 0 to 31, and a lane reads 36, so set 0 ends with four words of set 1
+    for word in range(68):
+        offset = 255 if word < 32 else -256
+        case.table[0][word] = model.pack_offsets((offset, offset, offset))
+        case.writes.append((CAND_BASE + word, case.table[0][word]))
+    for cand_set in (0, 1):
+        for j in range(model.FINE_PER_LANE):
+            word = 128 + cand_set * 32 + j
+            case.table[0][word] = 0
+            case.writes.append((CAND_BASE + word, 0))
+    bins = [rng.randint(16, 27) for _ in range(model.MODULES)]
+    for m in range(model.MODULES):
+        case.load_record((m << 5) | bins[m], model.pack_record(rng.randint(4000, 30000), rng.randint(4000, 30000),
+                                                               0, 0, 0, 0, 0, rng.getrandbits(32)))
+    return bins
+
+
+def case_streams():
+    case = Case("streams", 1213)
+    rng = case.rng
+    safe = (384, 400, 448)
+    case.configure(k_bal=30, q_ref=28, dev_limit=3000, step_limit=20, cand_set=2, safe=safe)
+    bins = [rng.randint(16, 27) for _ in range(model.MODULES)]
+    standard_load(case, [[b] for b in bins])
+    add_checks(case, 4)
+
+    # Updates 1 on start while the frame before is ready, and it streams in their middle
+    first = case.add_update(case.add_frame(random_frame(rng, bins)), [safe] * model.MODULES)
+    first["sync_cycle"] = FIRST_SYNC_CYCLE
+    sent = [safe] * model.MODULES
+    ready = first["commands"]
+    cycle = FIRST_SYNC_CYCLE
+    for streamed_from in STREAM_FROM:
+        assert sync_cycle(streamed_from) < cycle + 344, "an update must end before the next frame completes"
+        cycle = sync_cycle(streamed_from)
+        frame = case.add_frame(random_frame(rng, bins))
+        result = case.add_update(frame, sent, ready=ready, streamed_from=streamed_from)
+        result["sync_cycle"] = cycle
+        sent, ready = ready, result["commands"]
+
+    # Safe frame of case B in mid-update, then an update from the safe command
+    case.extra = case.add_frame(random_frame(rng, bins))
+    case.extra2 = DISCARD_SYNC_CYCLE
+    case.add_update(case.add_frame(random_frame(rng, bins)), [(511, 511, 511)] * model.MODULES)
+    assert all(result["infeasible"] == 0 for result in case.updates[:len(STREAM_FROM) + 1])
+
+    # Case A with its own tables, loaded while the engine is stopped
+    stream_case = Case("streams_a", 1214)
+    stream_bins = stream_tables(stream_case, stream_case.rng)
+    safe_a = [stream_case.registers["safe"]] * model.MODULES
+    for _ in range(2):
+        stream_case.add_frame(random_frame(stream_case.rng, stream_bins))
+    update_a = stream_case.add_update(0, safe_a)
+    update_b = stream_case.add_update(1, safe_a, {"cand_set": 1}, ready=update_a["commands"], streamed_from=3)
+    update_b["sync_cycle"] = 80
+    assert update_a["commands"] == [(271, 271, 271)] * model.MODULES, update_a["commands"]
+    assert update_b["commands"] == [(255, 255, 255)] * model.MODULES, update_b["commands"]
+    case.later_writes = stream_case.writes
+    for result in stream_case.updates:
+        result["frame"] += len(case.frames)
+        case.updates.append(result)
+    case.frames.extend(stream_case.frames)
+    return case
+
+
 RUNS = [
     case_workload, case_window, case_spi, case_bist, case_models, case_soft_resets,
-    case_trip, case_resets, case_sync, case_trace, case_capture,
+    case_trip, case_resets, case_sync, case_trace, case_capture, case_streams,
 ]
 
 
@@ -600,7 +702,10 @@ def main():
             note += f", {case.sensitive} neighbour bank swaps change the result"
         if hasattr(case, "rounded"):
             note += f", {case.rounded} chosen costs one carry below the next value"
-        print(f"{case.name}: {len(case.writes)} writes, {len(case.frames)} frames, {note} -> {os.path.relpath(path)}")
+        writes = f"{len(case.writes)} writes"
+        if case.later_writes:
+            writes += f" and {len(case.later_writes)} later"
+        print(f"{case.name}: {writes}, {len(case.frames)} frames, {note} -> {os.path.relpath(path)}")
 
 
 if __name__ == "__main__":

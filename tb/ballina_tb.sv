@@ -137,6 +137,7 @@ module ballina_tb;
   // Error accounting
   int errors = 0;
   string first_error = "";
+  int step_checked = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -153,6 +154,7 @@ module ballina_tb;
   endfunction
 
   task automatic finish_run();
+    $display("%12.1f ns  step rule checked on %0d computed commands", $realtime, step_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -198,6 +200,8 @@ module ballina_tb;
   int off_records;
   int n_checks;
   int off_checks;
+  int n_later_writes;
+  int off_later_writes;
   logic [26:0] safe_cmd;
   logic [31:0] case_limits;
   int case_lanes;
@@ -257,6 +261,15 @@ module ballina_tb;
     return TRACE_BASE + 15'(bank * 'h800 + kind * 'h400 + ((slot % 32) * 16 + m) * 2 + half);
   endfunction
 
+  // Register values that the step monitor needs, as last written
+  logic [26:0] safe_written = 27'b0;
+  int limit_written = 16;
+
+  always @(negedge rst_n) begin
+    safe_written = 27'b0;
+    limit_written = 16;
+  end
+
   // SPI host
   bit spi_busy = 1'b0;
   bit spi_abort = 1'b0;
@@ -311,6 +324,10 @@ module ballina_tb;
     spi_mosi = 1'b0;
     spi_busy = 1'b0;
     spi_transfers++;
+    if (!read && !spi_aborted && stop_after == 0) begin
+      if (address == REG_SAFE_CMD) safe_written = write_data[26:0];
+      if (address == REG_LIMITS) limit_written = int'(write_data[8:0]);
+    end
 
     if (!no_gap) #(SPI_GAP_NS);
   endtask
@@ -405,6 +422,7 @@ module ballina_tb;
   real beat_times [$];
   int rx_beats [MAX_FRAMES];
   logic [26:0] rx_command [MAX_FRAMES][MODULES];
+  logic [26:0] rx_before [MAX_FRAMES][MODULES];
   int monitor_beat = -1;
   int monitor_frame = -1;
   logic [13:0] monitor_low;
@@ -412,6 +430,24 @@ module ballina_tb;
   real last_sync_rise = -1.0e9;
   real trip_rise_time = -1.0e9;
   bit checks_armed = 1'b0;
+
+  // Check the step rule on a command that is not the safe one
+  function automatic void check_step(input int m, input logic [26:0] previous, input logic [26:0] command);
+    int steps;
+    int largest;
+    if (command === safe_written) return;
+    step_checked++;
+    largest = 0;
+    for (int k = 0; k < 3; k++) begin
+      steps = int'(command[9 * k +: 9]) - int'(previous[9 * k +: 9]);
+      if (steps < 0) steps = -steps;
+      if (steps > largest) largest = steps;
+    end
+    if (largest > limit_written) begin
+      fail($sformatf("step rule: module %0d received %s right after %s, %0d steps against STEP_LIMIT %0d",
+                     m, command_text(command), command_text(previous), largest, limit_written));
+    end
+  endfunction
 
   always @(negedge cmd_clk) begin
     logic [27:0] word;
@@ -444,6 +480,8 @@ module ballina_tb;
           m = monitor_beat / 2;
           if (^word !== 1'b0) fail($sformatf("parity error in the command of module %0d: %h", m, word));
           rx_command[monitor_frame][m] = word[26:0];
+          rx_before[monitor_frame][m] = last_sent[m];
+          check_step(m, last_sent[m], word[26:0]);
           last_sent[m] = word[26:0];
         end
         if (sram_access::logging) beat_times.push_back($realtime);
@@ -567,7 +605,7 @@ module ballina_tb;
     for (int m = 0; m < MODULES; m++) begin
       got = rx_command[f][m];
       want = record_command(record, m);
-      previous = record_previous(record, m);
+      previous = rx_before[f][m];
       if (got !== want) begin
         fail($sformatf("%s: module %0d command %s, expected %s (record %0d)", where, m,
                        command_text(got), command_text(want), record));
@@ -743,6 +781,8 @@ module ballina_tb;
     n_checks = int'(cases[13]);
     off_checks = int'(cases[14]);
     case_lanes = int'(cases[16]);
+    n_later_writes = int'(cases[20]);
+    off_later_writes = int'(cases[21]);
     for (int r = 0; r < MAX_RECORDS; r++) begin
       record_slot[r] = r;
       record_trip[r] = 1'b0;
@@ -760,6 +800,14 @@ module ballina_tb;
       expect_reg(cases[off_checks + 2 * k][14:0], cases[off_checks + 2 * k + 1], 32'hFFFF_FFFF, "loaded word");
     end
     note($sformatf("%0d words written over SPI, %0d read back", n_writes, n_checks));
+  endtask
+
+  // Load the tables and registers of a later part of the run
+  task automatic write_later_case();
+    for (int k = 0; k < n_later_writes; k++) begin
+      reg_write(cases[off_later_writes + 2 * k][14:0], cases[off_later_writes + 2 * k + 1]);
+    end
+    note($sformatf("%0d words of the next part written over SPI", n_later_writes));
   endtask
 
   task automatic start_engine();
@@ -1304,6 +1352,50 @@ module ballina_tb;
     expect_reg(REG_FLAGS, 0, 32'h1FF, "FLAGS at the end");
   endtask
 
+  // One sync pulse outside the half-cycle schedule
+  task automatic sync_pulse();
+    sync = 1'b1;
+    last_sync_rise = $realtime;
+    sync_pulses++;
+    #(SYNC_WIDTH_NS);
+    sync = 1'b0;
+  endtask
+
+  // Start the engine after two frames that completed while it was stopped
+  // No update may start from them, so the sync edges 12 and 1,212 cycles
+  // after the start find nothing ready and count in LATE_COUNT.
+  task automatic start_after_stopped_frames(input int frame, input string where);
+    logic [31:0] late_before;
+    logic [31:0] updates_before;
+    real start_ns;
+    real first_sync;
+    reg_read(REG_LATE_COUNT, late_before);
+    reg_read(REG_UPDATE_COUNT, updates_before);
+    adc_send(frame, 48, 1'b1);
+    wait_until(adc_last_word_time + 699.0 * period_ns - 48.0 * 2.0 * ADC_HALF_NS);
+    adc_send(frame, 48, 1'b1);
+    start_ns = adc_last_word_time + 560.0 * period_ns;
+    write_landing_at(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN, start_ns);
+    note($sformatf("%s: engine started with two frames from while it was stopped", where));
+    wait_until(start_ns + 12.0 * period_ns);
+    first_sync = $realtime;
+    sync_pulse();
+    expect_reg(REG_STATUS, 32'h0, 32'h1, $sformatf("STATUS.update busy %s", where));
+    wait_until(first_sync + HALF_CYCLES * period_ns);
+    sync_pulse();
+    wait_until(first_sync + HALF_CYCLES * period_ns + stream_window_ns);
+    if (frames_between(first_sync, $realtime) != 0) begin
+      fail($sformatf("%s: %0d frames sent after the start with no frame since", where,
+                     frames_between(first_sync, $realtime)));
+    end else begin
+      note($sformatf("%s: nothing sent at either sync edge", where));
+    end
+    expect_reg(REG_UPDATE_COUNT, updates_before, 32'hFFFF, $sformatf("UPDATE_COUNT %s", where));
+    expect_reg(REG_LATE_COUNT, late_before + 2, 32'hFFFF, $sformatf("LATE_COUNT %s", where));
+    reg_write(REG_CTRL, CTRL_TABLES_VALID);
+    reg_write(REG_FLAGS, 32'h1FF);
+  endtask
+
   // Run 4: memory BIST from SPI and from the pad
   task automatic run_bist();
     logic [31:0] data;
@@ -1317,6 +1409,7 @@ module ballina_tb;
     bring_up(200.0);
     write_case();
     reg_write(REG_CTRL, CTRL_TABLES_VALID);
+    start_after_stopped_frames(int'(cases[15]), "with the engine stopped");
     table_address = cases[off_writes + 2 * 6][14:0];
     model_address = cases[off_writes + 2 * (n_writes - 1)][14:0];
     plan(0, EXPECT_SAFE, -1);
@@ -1398,6 +1491,8 @@ module ballina_tb;
     sram_fault::bit_index = 37;
     sram_fault::value = 1'b1;
     sram_fault::width = 64;
+    adc_send(int'(cases[15]), 48, 1'b1);
+    note("frame complete before the BIST run");
     reg_write(REG_BIST_CTRL, 32'h1);
     deadline = $realtime + 80000.0;
     do begin
@@ -1411,6 +1506,20 @@ module ballina_tb;
     note("BIST with a stuck cell done");
     expect_reg(REG_FLAGS, 0, 32'h1FF, "FLAGS after the BIST with a stuck cell");
     finish_schedule();
+
+    // Reload and restart: the frame from before the run starts no update
+    write_case();
+    start_engine();
+    note("engine started after BIST with the tables reloaded");
+    plan_clear();
+    plan(0, EXPECT_NONE, -1);
+    plan_send(0, 1, FRAME_OFFSET_NS);
+    plan(1, EXPECT_RECORD, 1);
+    start_schedule($realtime + 1000.0, 2);
+    finish_schedule();
+    print_update_figure();
+    expect_reg(REG_UPDATE_COUNT, 2, 32'hFFFF, "UPDATE_COUNT after BIST");
+    expect_reg(REG_FLAGS, FLAG_LATE, 32'h1FF, "FLAGS after the first update after BIST");
   endtask
 
   // Run 5: neighbouring modules with different model records and bins
@@ -1743,6 +1852,63 @@ module ballina_tb;
     if (check_count) expect_reg(REG_UPDATE_COUNT, 0, 32'hFFFF, "UPDATE_COUNT after reset");
   endtask
 
+  // Sync and bist_start high through a reset
+  // A pin that is high when rst_n is released gives no rising edge until it
+  // has been seen low, while the trip latch takes a level.
+  task automatic levels_through_reset();
+    logic [31:0] data;
+    real released;
+    real deadline;
+    int f;
+
+    // Sync high through the reset, low a few hundred cycles later, then high again
+    sync = 1'b1;
+    last_sync_rise = $realtime;
+    #(5.0 * period_ns);
+    reset_now(150.0);
+    released = reset_rise_time;
+    wait_until(released + RESET_RECOVERY_NS);
+    expect_reg(REG_HALF_INDEX, 0, 32'hFFFF, "HALF_INDEX with sync high since the reset");
+    wait_until(released + 3000.0);
+    sync = 1'b0;
+    #(1000.0);
+    expect_reg(REG_HALF_INDEX, 0, 32'hFFFF, "HALF_INDEX after sync fell");
+    if (frames_between(released, $realtime) != 0) begin
+      fail($sformatf("%0d frames sent after a reset with sync high through it", frames_between(released, $realtime)));
+    end else begin
+      note("sync high through a reset: no edge and no frame until it fell");
+    end
+    sync_pulse();
+    #(stream_window_ns);
+    f = frame_after(last_sync_rise, sync_latency_ns);
+    if (f < 0) begin
+      fail("no safe frame at the first sync edge after the reset");
+    end else begin
+      check_safe_frame(f, "first sync edge after the reset");
+    end
+    expect_reg(REG_HALF_INDEX, 1, 32'hFFFF, "HALF_INDEX after the first sync edge after the reset");
+
+    // bist_start high through the reset, then a rising edge
+    bist_start = 1'b1;
+    #(5.0 * period_ns);
+    reset_now(150.0);
+    wait_until(reset_rise_time + RESET_RECOVERY_NS);
+    expect_reg(REG_STATUS, 32'h220, 32'hFFFF_FFFF, "STATUS with bist_start high since the reset");
+    expect_reg(REG_BIST_STATUS, 0, 32'hFFFF_FFFF, "BIST_STATUS with bist_start high since the reset");
+    bist_start = 1'b0;
+    #(200.0);
+    bist_start = 1'b1;
+    expect_reg(REG_STATUS, 32'h8, 32'h8, "STATUS.BIST running after a rising edge of bist_start");
+    deadline = $realtime + 80000.0;
+    do begin
+      reg_read(REG_BIST_STATUS, data);
+    end while (data[0] !== 1'b1 && $realtime < deadline);
+    if (data !== bist_passed()) fail($sformatf("BIST_STATUS after the pad start is %h, expected %h", data, bist_passed()));
+    bist_start = 1'b0;
+    expect_reg(REG_FLAGS, 0, 32'h1FF, "FLAGS after the pin levels through resets");
+    note("bist_start high through a reset: no run until its next rising edge");
+  endtask
+
   // Run 8: rst_n at its minimum length in every kind of traffic
   task automatic run_resets();
     logic [31:0] unused;
@@ -1754,6 +1920,7 @@ module ballina_tb;
     offsets = '{26.0, 30.0, 34.0, 38.0, 42.0, 46.0, 50.0, 54.0};
     load_case();
     bring_up(RESET_MIN_NS);
+    levels_through_reset();
     write_case();
 
     // Reset in each core cycle of the SPI write hand-off
@@ -2147,6 +2314,107 @@ module ballina_tb;
     if (data[15:0] < 100 || data[15:0] >= UPDATE_LIMIT) fail($sformatf("UPDATE_LAST is %0d cycles in capture", data[15:0]));
   endtask
 
+  // Frame timing against the next sync edge
+  // A frame completes in the core about FRAME_COMPLETE_NS after its first
+  // word is driven: 47 word periods, the sampling edge and the crossing.
+  localparam real FRAME_COMPLETE_NS = 1012.0;
+
+  function automatic real offset_before_sync(input int cycles);
+    return half_ns - cycles * period_ns - FRAME_COMPLETE_NS;
+  endfunction
+
+  function automatic int record_sync_cycle(input int record);
+    return int'(record_word(record, 52));
+  endfunction
+
+  // Run 12: streams in mid-update and safe frames that discard an update
+  // Records 0 to 11 come one per half-cycle, each frame so late that its
+  // update runs past the next sync edge, so from record 1 on the record
+  // before streams in the middle of every update. Record k's frame completes
+  // record_sync_cycle(k) core cycles before that sync edge.
+  task automatic run_streams();
+    logic [31:0] data;
+    int sustained;
+    int discard_frame;
+    watchdog_ns = 1.5e6;
+    sustained = 12;
+    load_case();
+    bring_up(200.0);
+    write_case();
+    reg_write(REG_CTRL, CTRL_TABLES_VALID);
+    discard_frame = int'(cases[15]);
+    plan(0, EXPECT_SAFE, -1);
+    plan(1, EXPECT_NONE, -1);
+    for (int r = 0; r < sustained; r++) begin
+      plan_send(r, r, offset_before_sync(record_sync_cycle(r)));
+      plan(r + 2, EXPECT_RECORD, r);
+    end
+
+    // Case B: a safe frame in mid-update, then a sync edge with nothing ready
+    plan_frame[sustained + 1] = discard_frame;
+    plan_frame_at[sustained + 1] = offset_before_sync(int'(cases[19]));
+    plan(sustained + 2, EXPECT_SAFE, -1);
+    plan(sustained + 3, EXPECT_NONE, -1);
+    plan_send(sustained + 3, sustained, FRAME_OFFSET_NS);
+    plan(sustained + 4, EXPECT_RECORD, sustained);
+    start_schedule($realtime + 1000.0, sustained + 5);
+    at_half(0, 700.0);
+    reg_write(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN);
+    for (int h = 2; h <= sustained; h += 5) begin
+      at_half(h, 2000.0);
+      reg_read(REG_UPDATE_COUNT, data);
+      note($sformatf("sustained streams: %0d updates done, record %0d streams during update %0d", data[15:0],
+                     h - 1, h));
+    end
+
+    at_half(sustained + 1, 1500.0);
+    reg_write(REG_SAFE_CMD, 32'h07FF_FFFF);
+    safe_cmd = 27'h7FF_FFFF;
+    write_landing_at(REG_CTRL, CTRL_TABLES_VALID, half_time(sustained + 2, -12.0 * period_ns));
+    note("engine stopped 12 cycles before a sync edge in mid-update");
+    at_half(sustained + 2, 1500.0);
+    expect_reg(REG_LAST_CMD, {5'b0, safe_cmd}, 32'h07FF_FFFF, "LAST_CMD of module 0 after the safe frame");
+    expect_reg(REG_LAST_CMD + 15, {5'b0, safe_cmd}, 32'h07FF_FFFF, "LAST_CMD of module 15 after the safe frame");
+    write_landing_at(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN, half_time(sustained + 3, -12.0 * period_ns));
+    note("engine started 12 cycles before a sync edge, after the discarded update ended");
+    at_half(sustained + 3, 1500.0);
+    expect_reg(REG_UPDATE_COUNT, sustained + 1, 32'hFFFF, "UPDATE_COUNT with the discarded update");
+    expect_reg(REG_LATE_COUNT, 2, 32'hFFFF, "LATE_COUNT after the sync edge with nothing ready");
+    finish_schedule();
+    expect_reg(REG_UPDATE_COUNT, sustained + 2, 32'hFFFF, "UPDATE_COUNT");
+    expect_reg(REG_LATE_COUNT, 2, 32'hFFFF, "LATE_COUNT");
+    expect_reg(REG_FLAGS, FLAG_LATE, FLAG_LATE | FLAG_UPDATE_OVERRUN | FLAG_START_REFUSED | FLAG_ACCESS_REFUSED,
+               "FLAGS after the sustained streams");
+    print_update_figure();
+    expect_last_commands(sustained);
+
+    // Case A: a ready frame that streams after the update's first setups
+    // Update A's frame stays ready while CAND_SET changes, and streams 80
+    // cycles after update B's frame completes.
+    reg_write(REG_CTRL, CTRL_TABLES_VALID);
+    write_later_case();
+    safe_cmd = record_previous(sustained + 1, 0);
+    plan_clear();
+    plan(0, EXPECT_SAFE, -1);
+    plan_send(0, sustained + 1, 2800.0);
+    plan(1, EXPECT_NONE, -1);
+    plan_pulse[1] = 1'b0;
+    plan_send(1, sustained + 2, offset_before_sync(record_sync_cycle(sustained + 2)));
+    plan(2, EXPECT_RECORD, sustained + 1);
+    plan(3, EXPECT_RECORD, sustained + 2);
+    start_schedule($realtime + 1000.0, 4);
+    at_half(0, 200.0);
+    reg_write(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN);
+    at_half(1, 1000.0);
+    reg_write(REG_CTRL, CTRL_TABLES_VALID);
+    reg_write(REG_CAND_SET, 32'h1);
+    reg_write(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN);
+    note("CAND_SET 1 with update A's frame still ready");
+    finish_schedule();
+    expect_last_commands(sustained + 2);
+    expect_reg(REG_UPDATE_COUNT, sustained + 4, 32'hFFFF, "UPDATE_COUNT after case A");
+  endtask
+
   // Watchdog
   initial begin
     #1;
@@ -2174,6 +2442,7 @@ module ballina_tb;
       "sync": run_sync();
       "trace": run_trace();
       "capture": run_capture();
+      "streams": run_streams();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
