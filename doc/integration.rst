@@ -95,9 +95,10 @@ Reset                  Minimum          What it resets
                        one SPI write    the partial frame. Words are discarded
                        to the next      until the next ``adc_frame``.
 ``CTRL.engine_reset``  2.4 us, from     Balancing, setup, the lanes, selector and
-                       one SPI write    sequencer, the sender's frame buffers and
-                       to the next      both ADC FIFO pointers. Previous commands,
-                                        registers and the trace are kept.
+                       one SPI write    sequencer, the sender's frame buffers,
+                       to the next      both ADC FIFO pointers and a held frame.
+                                        Previous commands, registers and the
+                                        trace are kept.
 =====================  ===============  ==========================================
 
 The 100 ns of ``rst_n`` covers three periods of ``adc_clk``, the slowest
@@ -133,7 +134,9 @@ corners of the sign-off configuration.
    and set ``CTRL.tables_valid``. Then set ``CTRL.run``.
 
 Until ``CTRL.run`` is set the engine is stopped, and the sender streams a
-safe frame of ``SAFE_CMD`` at every rising edge of ``sync``. ``SAFE_CMD``
+safe frame of ``SAFE_CMD`` at every rising edge of ``sync``. A ``sync`` that
+is high as ``rst_n`` rises is not an edge, so the first safe frame follows
+its next rise. ``SAFE_CMD``
 resets to 0, so write the board's safe command before the modulator starts
 sending ``sync``. If ``trip`` is high it is latched, and you clear it with
 ``TRIP_CLEAR`` once the pin is low.
@@ -191,7 +194,9 @@ through each macro's own BIST port. You can start it in two ways:
 
 - Over SPI, by writing 1 to ``BIST_CTRL.start``.
 - From the tester, by a rising edge of ``bist_start``. Hold the pad high
-  until the run has finished, as the bist timing mode assumes.
+  until the run has finished, as the bist timing mode assumes. A pad that
+  is already high as ``rst_n`` rises starts nothing, so take it low after
+  the reset and raise it then.
 
 Either start is accepted only while the engine is stopped (``CTRL.run``
 clear, no update in progress, ``STATUS`` bit 5 set) and the sender

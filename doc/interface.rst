@@ -195,6 +195,8 @@ Trip during a command stream                Command in flight abandoned, safe
 Trip freeze while both banks are held       Lost, FLAGS.trace_overflow
 Frame complete during an update             Held, the update follows,
                                             FLAGS.update_overrun
+Frame complete with the engine stopped      Dropped, no update follows
+Safe frame during an update                 The update's frame is discarded
 sync with no ready frame                    Nothing sent, LATE_COUNT
 TRIP_CLEAR while trip is high               Ignored
 ==========================================  ====================================

@@ -89,7 +89,11 @@ Update schedule
 An update starts when the sample store raises frame complete while the engine
 is running (``CTRL.run`` set, tables valid, no BIST) and no update or command
 stream is in progress. A frame that completes while an update or stream is in
-progress is held and starts the update once both have ended. An update ends
+progress is held and starts the update once both have ended. A frame that
+completes while the engine is stopped is dropped, and so is a held frame when
+the engine stops (``CTRL.run`` or ``CTRL.tables_valid`` cleared, an engine
+soft reset or a BIST run), so after a restart the first update waits for a
+frame that completes with the engine running. An update ends
 when the sixteenth command is queued in the sender. The update latency, frame
 complete to the sixteenth command queued, must stay under 900 cycles. The
 engine records the longest in ``UPDATE_MAX`` and the last in ``UPDATE_LAST``.
@@ -124,9 +128,15 @@ The update runs these steps:
 
 The previous command of module m is the last command sent for m on the
 command link, safe commands included. It is kept by the sender and is reset
-only by ``rst_n`` (to 0). An engine soft reset does not change it. An update
-starts only when no command stream is in progress, so the previous commands
-cannot change during an update.
+only by ``rst_n`` (to 0). An engine soft reset does not change it. A sync
+edge during an update starts a stream, so a previous command can change while
+an update runs. The setup stage therefore takes prev[m], the previous command
+of module m, when it loads m's parameter bank. A frame that was ready when
+the update started can still be sent before the update's own frame, or be
+replaced by it, so the setup stage also takes ready[m], that frame's command
+for m, or prev[m] when no frame was ready. Every command of the update lies
+within the step limit of both (Balancing), whichever of them is sent just
+before it. A safe frame discards the update in progress (Command sender).
 
 Balancing
 ---------
@@ -140,8 +150,9 @@ Balancing
   q_target[m] = sat24((Q_REF <<< 8) + bal[m])
 
 ``K_BAL`` (u8), ``Q_REF`` (s16), ``DEV_LIMIT`` (u16) and ``STEP_LIMIT``
-(u9) are registers. The allowed window of every field of module m is
-prev[m] - STEP_LIMIT to prev[m] + STEP_LIMIT, intersected with 0 to 511.
+(u9) are registers. The allowed window of every field of module m is the
+range within ``STEP_LIMIT`` of both prev[m] and ready[m] (Update schedule),
+intersected with 0 to 511. ready[m] always lies in it.
 
 Setup
 -----
@@ -163,9 +174,9 @@ Bits        Field    Use
 127:96      spare    Stored and read back, unused by the engine
 ==========  =======  ==========================================
 
-A parameter bank holds a1, a2, the four thresholds, w, q_target, the previous
-command and the pass base (the previous command for the coarse pass, the
-coarse result for the fine pass). Each candidate carries a 2-bit tag that
+A parameter bank holds a1, a2, the four thresholds, w, q_target, prev[m],
+ready[m] and the pass base (ready[m] for the coarse pass, the coarse result
+for the fine pass). Each candidate carries a 2-bit tag that
 selects the bank of its module (module m uses bank m mod 3), because the lane
 pipeline holds candidates of up to three modules at once.
 
@@ -186,9 +197,9 @@ For each field of a candidate::
   fine:    step_offset = offset
   value    = base + step_offset
 
-A candidate is in window when every value lies in 0 to 511 and within
-``STEP_LIMIT`` of the previous command. Coarse entry 0 of each set should be
-offset zero, so the previous command is always evaluated. The fine pass is
+A candidate is in window when every value lies in the window of Balancing.
+Coarse entry 0 of each set should be offset zero, so ready[m] is always
+evaluated. The fine pass is
 centred on the coarse result.
 
 Prediction
@@ -261,8 +272,8 @@ The selector keeps, per module, the candidate with the lowest key over the
 coarse pass, and continues that running minimum over the fine pass. A
 candidate replaces the held one only when its key is strictly lower, and
 between lanes in one cycle the lower lane wins a tie, so the earlier candidate
-number wins every tie. The held key starts at 2^26 - 1 with the previous command, so a module whose
-candidates are all out of window keeps its previous command, flagged as
+number wins every tie. The held key starts at 2^26 - 1 with ready[m], so a
+module whose candidates are all out of window keeps ready[m], flagged as
 infeasible. In one cycle the
 selector compares both lanes' keys and the held key in parallel from
 registered values and selects with this tie rule.
@@ -320,8 +331,10 @@ complete frame ready to send. When an update ends, its frame becomes the ready
 frame.
 
 The ``sync`` input marks the start of the modulator's half-cycle. It is
-synchronized into ``clk`` and its rising edge increments ``HALF_INDEX``. At
-each sync edge the sender:
+synchronized into ``clk`` and its rising edge increments ``HALF_INDEX``. A
+``sync`` that is high as reset ends is no edge, since an edge counts only
+after the pin has been seen low after the reset. At each sync edge the
+sender:
 
 * streams a safe frame (``SAFE_CMD`` for every module) while the trip is
   latched or the engine is stopped (``CTRL.run`` clear, engine soft reset, or
@@ -331,8 +344,11 @@ each sync edge the sender:
 
 The modulator applies a frame at the half-cycle boundary after it has been
 received, so every module changes command at the same boundary. A frame that
-becomes ready while an older ready frame is unsent replaces it. A frame stream
-takes 32 beats (about 64 core cycles).
+becomes ready while an older ready frame is unsent replaces it. A safe frame
+discards the ready frame and the update in progress, or one that starts in
+the cycle of the safe frame's choice. That update runs to its end, but its
+frame never becomes ready. A frame stream takes 32 beats (about 64 core
+cycles).
 
 When the trip latch sets, the sender abandons any command in flight at the
 next beat boundary and starts a safe frame with ``cmd_frame``. Ready frames
@@ -369,9 +385,10 @@ A 512x64 takes 10 x 512 = 5,120 operations, and a 256x32 runs the same
 sequence over its 256 words. ``A_BIST_EN`` rises one cycle before the first
 operation and falls one cycle after the last, as the macro requires. A start
 comes from ``BIST_CTRL.start`` or from a rising edge of the ``bist_start``
-pad. It is accepted only when the engine is stopped, no update is in
-progress and the sender is on safe frames. Otherwise it is refused and
-``FLAGS.bist_refused`` is set. While BIST runs:
+pad. As with ``sync``, a pad that is high as reset ends starts nothing until
+it has been low. A start is accepted only when the engine is stopped, no
+update is in progress and the sender is on safe frames. Otherwise it is
+refused and ``FLAGS.bist_refused`` is set. While BIST runs:
 
 * ``CTRL.tables_valid`` is cleared at the start;
 * a write of ``CTRL.run`` = 1 is refused and sets ``FLAGS.start_refused``;
@@ -416,8 +433,9 @@ CTRL.adc_reset         ADC receiver, both FIFO pointers together, register
                        adc_frame.
 CTRL.engine_reset      Balancing, setup, lanes, selector,         register
                        sequencer, the sender's frame buffers and  write
-                       both FIFO pointers. Previous commands,
-                       registers and trace are kept.
+                       both FIFO pointers. A held frame is
+                       dropped. Previous commands, registers and
+                       trace are kept.
 =====================  =========================================  ==========
 
 The 100 ns of ``rst_n`` covers three periods of the slowest running clock

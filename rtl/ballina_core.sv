@@ -72,6 +72,7 @@ module ballina_core #(
   logic        adc_reset;
   logic        engine_reset;
   logic        engine_stopped;
+  logic        engine_running;
   logic [8:0]  step_limit;
   logic [15:0] dev_limit;
   logic [15:0] q_ref;
@@ -107,7 +108,11 @@ module ballina_core #(
   logic [47:0] bank_thr;
   logic [15:0] bank_w;
   logic [23:0] bank_q_target;
-  logic [26:0] bank_prev;
+  logic [26:0] bank_low;
+  logic [26:0] bank_high;
+  logic [26:0] bank_base;
+  logic        ready_noted;
+  logic [26:0] ready_cmd;
 
   // Candidate issue and keys
   logic                 issue_valid;
@@ -253,6 +258,7 @@ module ballina_core #(
     .word_valid     (word_valid),
     .word_first     (word_first),
     .word_data      (word_data),
+    .engine_running (engine_running),
     .frame_pending  (frame_pending),
     .frame_take     (frame_take),
     .frame_complete (frame_complete),
@@ -390,6 +396,8 @@ module ballina_core #(
   );
 
   // Engine
+  assign engine_running = !engine_stopped && tables_valid;
+
   update_sequencer #(
     .LANES (LANES)
   ) u_update_sequencer (
@@ -457,7 +465,10 @@ module ballina_core #(
     .a_v1          (a_v1),
     .a_v2          (a_v2),
     .q_target      (q_target),
+    .step_limit    (step_limit),
     .prev_cmd      (prev_cmd),
+    .ready_noted   (ready_noted),
+    .ready_cmd     (ready_cmd),
     .model_ren     (model_ren),
     .model_addr    (model_addr),
     .model_rdata   (model_rdata),
@@ -468,7 +479,9 @@ module ballina_core #(
     .bank_thr      (bank_thr),
     .bank_w        (bank_w),
     .bank_q_target (bank_q_target),
-    .bank_prev     (bank_prev)
+    .bank_low      (bank_low),
+    .bank_high     (bank_high),
+    .bank_base     (bank_base)
   );
 
   // Lanes and candidate tables
@@ -490,7 +503,9 @@ module ballina_core #(
     .bank_thr      (bank_thr),
     .bank_w        (bank_w),
     .bank_q_target (bank_q_target),
-    .bank_prev     (bank_prev),
+    .bank_low      (bank_low),
+    .bank_high     (bank_high),
+    .bank_base     (bank_base),
     .base_load     (coarse_done),
     .base_tag      (best_tag),
     .base_cmd      (best_cmd),
@@ -570,7 +585,7 @@ module ballina_core #(
     .lane_cmd     (lane_cmd),
     .init_load    (bank_load),
     .init_tag     (bank_tag),
-    .init_cmd     (bank_prev),
+    .init_cmd     (bank_base),
     .coarse_done  (coarse_done),
     .fine_done    (fine_done),
     .best_tag     (best_tag),
@@ -595,6 +610,9 @@ module ballina_core #(
     .queue_cmd      (queue_cmd),
     .update_done    (update_done),
     .prev_cmd       (prev_cmd),
+    .ready_module   (target_module),
+    .ready_noted    (ready_noted),
+    .ready_cmd      (ready_cmd),
     .stream_busy    (stream_busy),
     .sender_safe    (sender_safe),
     .late_event     (late_event),

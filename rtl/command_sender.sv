@@ -17,6 +17,9 @@ module command_sender (
   input  logic [26:0]  queue_cmd,
   input  logic         update_done,
   output logic [431:0] prev_cmd,
+  input  logic [3:0]   ready_module,
+  output logic         ready_noted,
+  output logic [26:0]  ready_cmd,
   output logic         stream_busy,
   output logic         sender_safe,
   output logic         late_event,
@@ -30,6 +33,7 @@ module command_sender (
   logic        frame_ready;
   logic        sync_pending;
   logic        decide;
+  logic        safe_decide;
   logic        request_launch;
   logic        request_toggle;
   logic        request_safe;
@@ -54,22 +58,28 @@ module command_sender (
   logic [26:0] launch_word;
   logic [26:0] current_cmd;
   logic [26:0] buffer_word [2][16];
+  logic [26:0] ready_word [2];
+  logic [26:0] launch_choice [2];
   logic [15:0] prev_write;
 
   // Track the fill and ready frames
-  // An update that was running or started while the trip is latched never
-  // makes a ready frame, and a latched trip drops the ready frame.
-  assign frame_ready = update_done && !fill_discard && !trip_latched;
+  // A safe frame, from a sync edge with the engine stopped or from the trip,
+  // drops the ready frame and the frame of the update in progress, because
+  // both were judged against commands that the safe frame replaces.
+  assign safe_decide = decide && (trip_latched || engine_stopped);
+  assign frame_ready = update_done && !fill_discard && !trip_latched && !safe_decide;
 
   always_ff @(posedge clk or negedge rst_engine_n) begin
     if (!rst_engine_n) begin
       fill_index <= 1'b0;
       fill_discard <= 1'b0;
       ready_valid <= 1'b0;
+      ready_noted <= 1'b0;
     end else begin
       if (update_start) begin
-        fill_discard <= trip_latched;
-      end else if (trip_latched) begin
+        fill_discard <= trip_latched || safe_decide;
+        ready_noted <= ready_valid;
+      end else if (trip_latched || safe_decide) begin
         fill_discard <= 1'b1;
       end
       if (frame_ready) begin
@@ -80,6 +90,22 @@ module command_sender (
       end
     end
   end
+
+  // Read the ready frame for the setup stage
+  // The update in progress fills the other buffer, so the frame that was
+  // ready at its start stays there until the update ends.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      ready_word[b] = '0;
+      for (int m = 0; m < 16; m++) begin
+        if (ready_module == 4'(m)) begin
+          ready_word[b] = buffer_word[b][m];
+        end
+      end
+    end
+  end
+
+  assign ready_cmd = fill_index ? ready_word[0] : ready_word[1];
 
   // Fill the frame buffers
   for (genvar b = 0; b < 2; b++) begin : g_buffer
@@ -190,7 +216,18 @@ module command_sender (
     end
   end
 
-  assign launch_word = launch_safe ? safe_cmd : buffer_word[launch_buffer][launch_module];
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      launch_choice[b] = '0;
+      for (int m = 0; m < 16; m++) begin
+        if (launch_module == 4'(m)) begin
+          launch_choice[b] = buffer_word[b][m];
+        end
+      end
+    end
+  end
+
+  assign launch_word = launch_safe ? safe_cmd : (launch_buffer ? launch_choice[1] : launch_choice[0]);
 
   // Stream the beats
   always_ff @(posedge cmd_clock or negedge rst_cmd_n) begin

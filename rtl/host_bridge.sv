@@ -143,6 +143,8 @@ module host_bridge #(
   logic        trip_seen;
   logic        sync_pin_sync;
   logic        sync_seen;
+  logic [1:0]  sync_settle;
+  logic        sync_armed;
   logic [8:0]  flags;
   logic [8:0]  flag_set;
   logic [8:0]  flag_clear;
@@ -302,7 +304,11 @@ module host_bridge #(
   always_comb begin
     register_value = '0;
     if (register_address[5:4] == 2'b10) begin
-      register_value[26:0] = prev_cmd[27*register_address[3:0] +: 27];
+      for (int m = 0; m < 16; m++) begin
+        if (register_address[3:0] == 4'(m)) begin
+          register_value[26:0] = prev_cmd[27*m +: 27];
+        end
+      end
     end else begin
       case (register_address)
         REG_ID: register_value = ID_VALUE;
@@ -472,6 +478,22 @@ module host_bridge #(
     .q     (sync_pin_sync)
   );
 
+  // Arm the edge detector on a low pin
+  // The synchronizer leaves reset reading low whatever the pin does, so a
+  // pin that is high as reset ends would look like a rising edge. An edge
+  // counts only after a sampled low level has passed the synchronizer.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sync_settle <= '0;
+      sync_armed <= 1'b0;
+    end else begin
+      sync_settle <= {sync_settle[0], 1'b1};
+      if (sync_settle[1] && !sync_pin_sync) begin
+        sync_armed <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       sync_seen <= 1'b0;
@@ -481,8 +503,8 @@ module host_bridge #(
     end else begin
       sync_seen <= sync_pin_sync;
       trip_seen <= trip_latched_sync;
-      sync_edge <= sync_pin_sync && !sync_seen;
-      if (sync_pin_sync && !sync_seen) begin
+      sync_edge <= sync_pin_sync && !sync_seen && sync_armed;
+      if (sync_pin_sync && !sync_seen && sync_armed) begin
         half_index <= half_index + 16'd1;
       end
     end

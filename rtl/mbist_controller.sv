@@ -46,6 +46,8 @@ module mbist_controller #(
   logic              data_bit;
   logic              pad_start_sync;
   logic              pad_start_seen;
+  logic [1:0]        pad_start_settle;
+  logic              pad_start_armed;
   logic              start_any;
   logic              accept;
   logic              op_write;
@@ -73,16 +75,26 @@ module mbist_controller #(
     .q     (pad_start_sync)
   );
 
+  // Arm the edge detector on a low pad
+  // The synchronizer leaves reset reading low, so a pad held high through a
+  // reset would look like a rising edge. A start counts only after a
+  // sampled low level has passed the synchronizer.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       pad_start_seen <= 1'b0;
+      pad_start_settle <= '0;
+      pad_start_armed <= 1'b0;
     end else begin
       pad_start_seen <= pad_start_sync;
+      pad_start_settle <= {pad_start_settle[0], 1'b1};
+      if (pad_start_settle[1] && !pad_start_sync) begin
+        pad_start_armed <= 1'b1;
+      end
     end
   end
 
   // Accept a start only with the engine and sender safe
-  assign start_any = start_request || (pad_start_sync && !pad_start_seen);
+  assign start_any = start_request || (pad_start_sync && !pad_start_seen && pad_start_armed);
   assign accept = start_any && (state == IDLE) && engine_stopped && !busy && sender_safe;
 
   always_ff @(posedge clk or negedge rst_core_n) begin

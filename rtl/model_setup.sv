@@ -10,7 +10,10 @@ module model_setup (
   input  logic [15:0]   a_v1,
   input  logic [15:0]   a_v2,
   input  logic [23:0]   q_target,
+  input  logic [8:0]    step_limit,
   input  logic [431:0]  prev_cmd,
+  input  logic          ready_noted,
+  input  logic [26:0]   ready_cmd,
   output logic          model_ren,
   output logic [8:0]    model_addr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -23,7 +26,9 @@ module model_setup (
   output logic [47:0]   bank_thr,
   output logic [15:0]   bank_w,
   output logic [23:0]   bank_q_target,
-  output logic [26:0]   bank_prev
+  output logic [26:0]   bank_low,
+  output logic [26:0]   bank_high,
+  output logic [26:0]   bank_base
 );
 
   logic [6:0]  step;
@@ -36,6 +41,7 @@ module model_setup (
   logic [24:0] product_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0] a1_held;
+  logic [26:0] prev_taken;
 
   // Sequence one module
   // step[0]: record address, step[1]: macro read, step[3]: read data in the
@@ -99,6 +105,35 @@ module model_setup (
   assign bank_thr = model_rdata[79:32];
   assign bank_w = model_rdata[95:80];
   assign bank_q_target = q_target;
-  assign bank_prev = prev_cmd[27*target_module +: 27];
+
+  // Bound the step window
+  // A frame that was ready at the update's start can still stream before
+  // this update's frame, or be replaced by it, so every candidate must lie
+  // within the step limit of both the last command sent and that frame's.
+  always_comb begin
+    prev_taken = '0;
+    for (int m = 0; m < 16; m++) begin
+      if (target_module == 4'(m)) begin
+        prev_taken = prev_cmd[27*m +: 27];
+      end
+    end
+  end
+
+  assign bank_base = ready_noted ? ready_cmd : prev_taken;
+
+  always_comb begin
+    for (int f = 0; f < 3; f++) begin
+      logic [8:0]  prev_field;
+      logic [8:0]  base_field;
+      logic [9:0]  high_sum;
+      logic [9:0]  low_difference;
+      prev_field = prev_taken[9*f +: 9];
+      base_field = bank_base[9*f +: 9];
+      high_sum = {1'b0, (prev_field < base_field) ? prev_field : base_field} + {1'b0, step_limit};
+      low_difference = {1'b0, (prev_field > base_field) ? prev_field : base_field} - {1'b0, step_limit};
+      bank_high[9*f +: 9] = high_sum[9] ? 9'd511 : high_sum[8:0];
+      bank_low[9*f +: 9] = low_difference[9] ? 9'd0 : low_difference[8:0];
+    end
+  end
 
 endmodule

@@ -8,6 +8,7 @@ module sample_store (
   input  logic        word_valid,
   input  logic        word_first,
   input  logic [15:0] word_data,
+  input  logic        engine_running,
   output logic        frame_pending,
   input  logic        frame_take,
   output logic        frame_complete,
@@ -78,15 +79,16 @@ module sample_store (
 
   // Hold a complete frame until the engine takes it
   // The next frame overwrites the fill buffer, so its first word withdraws
-  // a frame that is still waiting.
+  // a frame that is still waiting. A frame is held only while the engine
+  // runs, so a restart waits for a frame that completes after it.
   assign take = frame_take && frame_pending;
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       frame_pending <= 1'b0;
-    end else if (word_valid && !word_first && last_word) begin
+    end else if (word_valid && !word_first && last_word && engine_running) begin
       frame_pending <= 1'b1;
-    end else if (take || (word_valid && word_first)) begin
+    end else if (take || (word_valid && word_first) || !engine_running) begin
       frame_pending <= 1'b0;
     end
   end
@@ -217,11 +219,25 @@ module sample_store (
   end
 
   // Read the engine buffer
-  assign a_v1 = engine_v1[a_module];
-  assign a_v2 = engine_v2[a_module];
-  assign a_i = engine_i[a_module];
-  assign b_v1 = engine_v1[b_module];
-  assign b_v2 = engine_v2[b_module];
-  assign b_i = engine_i[b_module];
+  always_comb begin
+    a_v1 = '0;
+    a_v2 = '0;
+    a_i = '0;
+    b_v1 = '0;
+    b_v2 = '0;
+    b_i = '0;
+    for (int m = 0; m < 16; m++) begin
+      if (a_module == 4'(m)) begin
+        a_v1 = engine_v1[m];
+        a_v2 = engine_v2[m];
+        a_i = engine_i[m];
+      end
+      if (b_module == 4'(m)) begin
+        b_v1 = engine_v1[m];
+        b_v2 = engine_v2[m];
+        b_i = engine_i[m];
+      end
+    end
+  end
 
 endmodule
