@@ -103,8 +103,10 @@ Reset                  Minimum          What it resets
 
 The 100 ns of ``rst_n`` covers three periods of ``adc_clk``, the slowest
 running clock. Each domain leaves reset on the second rising edge of its own
-clock after ``rst_n`` rises, so ``clk`` and ``adc_clk`` must be running for
-the release to complete. The SPI domain has no free-running clock and takes
+clock after ``rst_n`` rises and acts from the third, so an ``adc_frame`` on
+the third ``adc_clk`` edge after ``rst_n`` rises is the first that the
+receiver takes. ``clk`` and ``adc_clk`` must be running for the release to
+complete. The SPI domain has no free-running clock and takes
 ``rst_n`` directly. Keep ``spi_sclk`` low while ``rst_n`` is low, and wait
 100 ns after ``rst_n`` rises before the first falling edge of ``spi_cs_n``.
 A soft reset lasts from the SPI write that sets its bit to the one that
@@ -198,9 +200,8 @@ through each macro's own BIST port. You can start it in two ways:
   is already high as ``rst_n`` rises starts nothing, so take it low after
   the reset and raise it then.
 
-Either start is accepted only while the engine is stopped (``CTRL.run``
-clear, no update in progress, ``STATUS`` bit 5 set) and the sender
-is on safe frames. Otherwise it is refused and sets ``FLAGS.bist_refused``.
+Either start is accepted only while ``STATUS`` bit 5 (engine stopped) is
+set, no update is in progress and the sender is on safe frames. Otherwise it is refused and sets ``FLAGS.bist_refused``.
 A run takes 10 operations per word of the largest macro, 5,120 for a
 512x64 (*Ballina-MPC specification*, Memory BIST). Poll ``BIST_STATUS``
 over SPI for done and for the pass bit of each macro, in the macro order

@@ -44,8 +44,8 @@ ADC link
 current i (two's complement). Words after the 48th are ignored until the next
 ``adc_frame``. An ``adc_frame`` before the 48th word discards the partial
 frame, counts in ``FRAME_ERRORS``, sets ``FLAGS.frame_error`` and starts a new
-frame. The frame is complete in the core about 10 core cycles after its last
-word.
+frame. The frame is complete in the core 2 to 4 core cycles after the
+``adc_clk`` edge that samples its last word, at every lane count.
 
 Command link
 ------------
@@ -107,7 +107,9 @@ Range             Contents
 Model records: ``record`` is ``{module[3:0], bin[4:0]}``. Word w = 0 and 1
 are ``u_model0`` bits 31:0 and 63:32, w = 2 and 3 are ``u_model1`` bits 31:0
 and 63:32. A write of w = 0 or 2 is staged, and a write of w = 1 or 3 writes
-the staged low word and the new high word to the macro. Reads are direct.
+the staged low word and the new high word to the macro. w = 0 and w = 2
+share one staging register, so write w = 0 and 1 before w = 2 and 3. Reads
+are direct.
 
 Trace: ``bank`` 0 is A and 1 is B, ``kind`` 0 is measured and 1 is predicted,
 ``index`` is ``{slot[4:0], module[3:0]}`` and ``half`` 0 is bits 31:0.
@@ -139,7 +141,9 @@ Address  Name              Type  Fields
                                  3 tables_valid
 0x02     STATUS            RO    0 update busy, 1 trip latched, 2 trip pin,
                                  3 BIST running, 4 tables valid,
-                                 5 engine stopped, 9:8 leg_id
+                                 5 engine stopped (CTRL.run clear,
+                                 CTRL.engine_reset set or BIST running),
+                                 9:8 leg_id
 0x03     FLAGS             W1C   0 infeasible, 1 bist_refused,
                                  2 start_refused, 3 access_refused,
                                  4 frame_error, 5 update_overrun,
@@ -153,8 +157,10 @@ Address  Name              Type  Fields
 0x0A     TRACE_CTRL        RW    0 freeze (WO), 1 release_a (WO),
                                  2 release_b (WO), 12:8 POST_TRIGGER
 0x0B     TRACE_STATUS      RO    0 A held, 1 B held, 2 recording bank,
-                                 3 stopped, 5:4 cause A, 7:6 cause B,
-                                 31:16 HALF_INDEX at the last trigger
+                                 3 stopped, 5:4 cause A, 7:6 cause B (set
+                                 at the trigger, 0 after the bank's
+                                 release), 31:16 HALF_INDEX of the last
+                                 trigger taken
 0x0C     BIST_CTRL         WO    0 start
 0x0D     BIST_STATUS       RO    0 done, 1 running, 15:8 pass per macro,
                                  23:16 done per macro
@@ -170,6 +176,8 @@ Address  Name              Type  Fields
 =======  ================  ====  ============================================
 
 Reset values are 0 except ``STEP_LIMIT`` = 16 and ``POST_TRIGGER`` = 4.
+Write-only registers (``TRIP_CLEAR``, ``BIST_CTRL`` and the write-only bits of
+``TRACE_CTRL``) read 0.
 Macro order in ``BIST_STATUS``: ``u_cand[0]`` to ``u_cand[LANES-1]``, then
 ``u_model0``, ``u_model1`` and ``u_trace0`` to ``u_trace3``. At ``LANES`` = 1
 that is bits 0 to 6 of each field, and at ``LANES`` = 3 the ninth macro takes
@@ -188,13 +196,18 @@ same cycle
 SPI and BIST on one macro                   SPI refused, FLAGS.access_refused
 BIST start during an update, or with the    Refused, FLAGS.bist_refused
 engine running
-Engine start (CTRL.run) during BIST or      Refused, FLAGS.start_refused
-with tables invalid
+BIST start while BIST runs                  Refused, FLAGS.bist_refused
+Engine start, a write that sets CTRL.run    Refused, FLAGS.start_refused
+from 0 while BIST runs or with
+CTRL.tables_valid clear in the same write
+A write that keeps CTRL.run set and clears  Taken, no update starts until
+CTRL.tables_valid                           tables_valid is set again
 Trip during a command stream                Command in flight abandoned, safe
                                             frame started with cmd_frame
 Trip freeze while both banks are held       Lost, FLAGS.trace_overflow
 Frame complete during an update             Held, the update follows,
                                             FLAGS.update_overrun
+Frame complete during a stream only         Held, the update follows, no flag
 Frame complete with the engine stopped      Dropped, no update follows
 Safe frame during an update                 The update's frame is discarded
 sync with no ready frame                    Nothing sent, LATE_COUNT

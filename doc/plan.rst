@@ -89,7 +89,9 @@ Update schedule
 An update starts when the sample store raises frame complete while the engine
 is running (``CTRL.run`` set, tables valid, no BIST) and no update or command
 stream is in progress. A frame that completes while an update or stream is in
-progress is held and starts the update once both have ended. A frame that
+progress is held and starts the update once both have ended. The sample
+store is double-buffered, so the first word of a newer frame withdraws a held
+frame, and the update then waits for that newer frame. A frame that
 completes while the engine is stopped is dropped, and so is a held frame when
 the engine stops (``CTRL.run`` or ``CTRL.tables_valid`` cleared, an engine
 soft reset or a BIST run), so after a restart the first update waits for a
@@ -150,7 +152,9 @@ Balancing
   q_target[m] = sat24((Q_REF <<< 8) + bal[m])
 
 ``K_BAL`` (u8), ``Q_REF`` (s16), ``DEV_LIMIT`` (u16) and ``STEP_LIMIT``
-(u9) are registers. The allowed window of every field of module m is the
+(u9) are registers. A write of ``BALANCE``, ``LIMITS`` or ``CAND_SET``
+during an update may act on part of that update, and the next update uses
+the new value. The allowed window of every field of module m is the
 range within ``STEP_LIMIT`` of both prev[m] and ready[m] (Update schedule),
 intersected with 0 to 511. ready[m] always lies in it.
 
@@ -342,6 +346,9 @@ sender:
 * otherwise streams the ready frame, if there is one;
 * otherwise sends nothing and counts the event in ``LATE_COUNT``.
 
+A sync edge that arrives during a stream, such as a trip's safe frame, is
+acted on when the stream ends.
+
 The modulator applies a frame at the half-cycle boundary after it has been
 received, so every module changes command at the same boundary. A frame that
 becomes ready while an older ready frame is unsent replaces it. A safe frame
@@ -363,12 +370,15 @@ Trace
 The trace has two banks of two macros: bank A is ``u_trace0`` (measured) and
 ``u_trace1`` (predicted), bank B is ``u_trace2`` and ``u_trace3``. The
 recording bank gets one measured and one predicted word per module per update,
-at index ``{slot, m}``, where ``slot`` is the update count modulo 32.
+at index ``{slot, m}``, where ``slot`` is ``UPDATE_COUNT`` at the update's
+start, modulo 32, so the first update after reset writes slot 0.
 
 A freeze is triggered by a host request (``TRACE_CTRL.freeze``), by the trip
 latch setting, or by an update with an infeasible module. The trigger latches
-its cause and ``HALF_INDEX``. Recording goes on for ``POST_TRIGGER`` more
-updates, and the bank is then held. Recording switches at once to the other
+its cause and ``HALF_INDEX``. A trigger while an earlier one is pending is
+ignored, with its cause and ``HALF_INDEX``. That includes the infeasible
+trigger of the update that completes the pending one. Recording goes on for
+``POST_TRIGGER`` more updates, and the bank is then held. Recording switches at once to the other
 bank if it is free. If both banks are held, recording stops until the host
 releases one (``TRACE_CTRL.release_a`` or ``release_b``), and a trigger while
 both are held sets ``FLAGS.trace_overflow``.
@@ -393,7 +403,9 @@ refused and ``FLAGS.bist_refused`` is set. While BIST runs:
 * ``CTRL.tables_valid`` is cleared at the start;
 * a write of ``CTRL.run`` = 1 is refused and sets ``FLAGS.start_refused``;
 * SPI accesses to any macro are refused (writes dropped, reads return 0) and
-  set ``FLAGS.access_refused``;
+  set ``FLAGS.access_refused``, except a trace write, which is ignored and
+  sets no flag, as at any other time;
+* a write of ``CTRL.tables_valid`` is ignored;
 * the sender sends safe frames.
 
 ``BIST_STATUS`` gives done and pass per macro. The tables stay invalid until
@@ -434,8 +446,14 @@ CTRL.adc_reset         ADC receiver, both FIFO pointers together, register
 CTRL.engine_reset      Balancing, setup, lanes, selector,         register
                        sequencer, the sender's frame buffers and  write
                        both FIFO pointers. A held frame is
-                       dropped. Previous commands, registers and
-                       trace are kept.
+                       dropped. An update in progress is
+                       abandoned and sends no frame. The modules
+                       it had finished count in
+                       INFEASIBLE_COUNT and set FLAGS.infeasible,
+                       and INFEASIBLE keeps the last completed
+                       update. A command stream in progress is
+                       sent whole. Previous commands, registers
+                       and trace are kept.
 =====================  =========================================  ==========
 
 The 100 ns of ``rst_n`` covers three periods of the slowest running clock
