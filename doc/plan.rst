@@ -133,12 +133,12 @@ command link, safe commands included. It is kept by the sender and is reset
 only by ``rst_n`` (to 0). An engine soft reset does not change it. A sync
 edge during an update starts a stream, so a previous command can change while
 an update runs. The setup stage therefore takes prev[m], the previous command
-of module m, when it loads m's parameter bank. A frame that was ready when
-the update started can still be sent before the update's own frame, or be
-replaced by it, so the setup stage also takes ready[m], that frame's command
-for m, or prev[m] when no frame was ready. Every command of the update lies
-within the step limit of both (Balancing), whichever of them is sent just
-before it. A safe frame discards the update in progress (Command sender).
+of module m, one cycle before it loads m's parameter bank. A frame that was
+ready when the update started can still be sent before the update's own
+frame, or be replaced by it, so the setup stage also takes ready[m], that
+frame's command for m, or prev[m] when no frame was ready. Every command of
+the update lies within the step limit of both (Balancing), whichever of them
+is sent just before it. A safe frame discards the update in progress (Command sender).
 
 Balancing
 ---------

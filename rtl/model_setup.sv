@@ -42,6 +42,8 @@ module model_setup (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0] a1_held;
   logic [26:0] prev_taken;
+  logic [26:0] prev_held;
+  logic [26:0] base_held;
 
   // Sequence one module
   // step[0]: record address, step[1]: macro read, step[3]: read data in the
@@ -119,7 +121,15 @@ module model_setup (
     end
   end
 
-  assign bank_base = ready_noted ? ready_cmd : prev_taken;
+  // Register the window commands
+  // They come from the sender's registers far across the core, so they are
+  // taken a cycle before the bank load, in step 5.
+  always_ff @(posedge clk) begin
+    prev_held <= prev_taken;
+    base_held <= ready_noted ? ready_cmd : prev_taken;
+  end
+
+  assign bank_base = base_held;
 
   always_comb begin
     for (int f = 0; f < 3; f++) begin
@@ -127,8 +137,8 @@ module model_setup (
       logic [8:0]  base_field;
       logic [9:0]  high_sum;
       logic [9:0]  low_difference;
-      prev_field = prev_taken[9*f +: 9];
-      base_field = bank_base[9*f +: 9];
+      prev_field = prev_held[9*f +: 9];
+      base_field = base_held[9*f +: 9];
       high_sum = {1'b0, (prev_field < base_field) ? prev_field : base_field} + {1'b0, step_limit};
       low_difference = {1'b0, (prev_field > base_field) ? prev_field : base_field} - {1'b0, step_limit};
       bank_high[9*f +: 9] = high_sum[9] ? 9'd511 : high_sum[8:0];
