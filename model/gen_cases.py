@@ -614,7 +614,7 @@ def sync_cycle(streamed_from):
 
 
 def stream_tables(case, rng):
-    """Case A of the stream rule: coarse sets of +255 and -256, zero thresholds and weight."""
+    """Coarse sets of +255 and -256 offsets, and records with zero thresholds and weight."""
     case.configure(k_bal=0, q_ref=0, dev_limit=0, step_limit=16, cand_set=0, safe=(256, 256, 256))
 
     # Set 0 is words 0 to 31, and a lane reads 36, so set 0 ends with four words of set 1
@@ -643,7 +643,7 @@ def case_streams():
     standard_load(case, [[b] for b in bins])
     add_checks(case, 4)
 
-    # Updates 1 on start while the frame before is ready, and it streams in their middle
+    # From update 1 on, the frame before is ready at the start and streams in mid-update
     first = case.add_update(case.add_frame(random_frame(rng, bins)), [safe] * model.MODULES)
     first["sync_cycle"] = FIRST_SYNC_CYCLE
     sent = [safe] * model.MODULES
@@ -657,14 +657,14 @@ def case_streams():
         result["sync_cycle"] = cycle
         sent, ready = ready, result["commands"]
 
-    # Safe frame of case B in mid-update, then an update from the safe command
+    # A safe frame in mid-update, then an update from the safe command
     case.extra = case.add_frame(random_frame(rng, bins))
     case.extra2 = DISCARD_SYNC_CYCLE
     case.add_update(case.add_frame(random_frame(rng, bins)), [(511, 511, 511)] * model.MODULES)
     assert all(result["infeasible"] == 0 for result in case.updates[:len(STREAM_FROM) + 1])
 
-    # Case A with its own tables, loaded while the engine is stopped
-    stream_case = Case("streams_a", 1214)
+    # A ready frame that streams after the first setups, with its own tables
+    stream_case = Case("streams_ready", 1214)
     stream_bins = stream_tables(stream_case, stream_case.rng)
     safe_a = [stream_case.registers["safe"]] * model.MODULES
     for _ in range(2):

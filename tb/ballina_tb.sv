@@ -2350,7 +2350,7 @@ module ballina_tb;
       plan(r + 2, EXPECT_RECORD, r);
     end
 
-    // Case B: a safe frame in mid-update, then a sync edge with nothing ready
+    // A safe frame in mid-update, then a sync edge with nothing ready
     plan_frame[sustained + 1] = discard_frame;
     plan_frame_at[sustained + 1] = offset_before_sync(int'(cases[19]));
     plan(sustained + 2, EXPECT_SAFE, -1);
@@ -2363,8 +2363,8 @@ module ballina_tb;
     for (int h = 2; h <= sustained; h += 5) begin
       at_half(h, 2000.0);
       reg_read(REG_UPDATE_COUNT, data);
-      note($sformatf("sustained streams: %0d updates done, record %0d streams during update %0d", data[15:0],
-                     h - 1, h));
+      note($sformatf("sustained streams: %0d updates done, record %0d streamed during update %0d", data[15:0],
+                     h - 2, h - 1));
     end
 
     at_half(sustained + 1, 1500.0);
@@ -2388,9 +2388,9 @@ module ballina_tb;
     print_update_figure();
     expect_last_commands(sustained);
 
-    // Case A: a ready frame that streams after the update's first setups
-    // Update A's frame stays ready while CAND_SET changes, and streams 80
-    // cycles after update B's frame completes.
+    // A ready frame that streams after the update's first setups
+    // The first update's frame stays ready while CAND_SET changes, and
+    // streams 80 cycles after the second update's frame completes.
     reg_write(REG_CTRL, CTRL_TABLES_VALID);
     write_later_case();
     safe_cmd = record_previous(sustained + 1, 0);
@@ -2409,10 +2409,10 @@ module ballina_tb;
     reg_write(REG_CTRL, CTRL_TABLES_VALID);
     reg_write(REG_CAND_SET, 32'h1);
     reg_write(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN);
-    note("CAND_SET 1 with update A's frame still ready");
+    note("CAND_SET 1 with the first update's frame still ready");
     finish_schedule();
     expect_last_commands(sustained + 2);
-    expect_reg(REG_UPDATE_COUNT, sustained + 4, 32'hFFFF, "UPDATE_COUNT after case A");
+    expect_reg(REG_UPDATE_COUNT, sustained + 4, 32'hFFFF, "UPDATE_COUNT at the end");
   endtask
 
   // Watchdog
