@@ -5,9 +5,10 @@
 # synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift the chains
-# scan_en high selects the scan input of every scan flop.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free
+# scan_en is timed with the other tester inputs, so that its change between
+# the last shift edge and the capture edge, and back, is checked at the
+# scan flops' SCE pins and the clock gates' test enables.
 
 # Hold the BIST start pad
 # The tester holds bist_start low during scan.

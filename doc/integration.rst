@@ -155,10 +155,11 @@ capture  1          0        0
 =======  =========  =======  ==========
 
 Apply the tester inputs (every input except ``clk``, ``rst_n``, ``sync``,
-``trip`` and ``leg_id``) between 0 and 10 ns after a rising edge of ``clk``
-at the pins. The outputs (``scan_out``, ``cmd_data``, ``cmd_frame``,
-``spi_miso`` and ``alert``) are valid in the last 10 ns of each cycle, so
-strobe them there. In both modes ``cmd_clk`` carries ``clk``.
+``trip`` and ``leg_id``, ``scan_en`` included) between 0 and 10 ns after a
+rising edge of ``clk`` at the pins. The outputs (``scan_out``,
+``cmd_data``, ``cmd_frame``, ``spi_miso`` and ``alert``) are valid in the
+last 10 ns of each cycle, so strobe them there. In both modes ``cmd_clk``
+carries ``clk``.
 
 1. With ``clk``, ``adc_clk`` and ``spi_sclk`` stopped low, set
    ``test_mode`` high and ``bist_start`` low, hold ``spi_cs_n`` high and

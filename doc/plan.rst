@@ -438,6 +438,9 @@ shift    1          1        0           clk at 25 MHz only
 capture  1          0        0           clk at 25 MHz only
 =======  =========  =======  ==========  ========================
 
+The table gives the levels at which you run each mode. The ``shift``
+timing mode leaves ``scan_en`` free (Timing constraints).
+
 In ``capture`` the logic works as in ``func``, with ``clk`` on every domain.
 ``adc_frame`` and ``adc_data`` are sampled on the rising edge of ``clk``, and
 the sender sends one beat per ``clk`` cycle with ``cmd_clk`` following
@@ -562,8 +565,9 @@ as sign-off scales its corners:
    of the nets it changes, then hold. Edits only.
 2. Slow corner, shift mode (sign-off's shift constraints, whose checks take
    in the capture mode's): reset recovery through the test-mode bypass, and
-   hold of the tester inputs and of the scan paths that join the clock
-   domains, which test_mode puts on one clock. Edits only.
+   hold of the tester inputs, ``scan_en`` among them, and of the scan paths
+   that join the clock domains, which test_mode puts on one clock. Edits
+   only.
 3. Fast corner, shift mode: hold. Edits only.
 4. Slow corner, functional mode again: slew, capacitance and setup with the
    same margin, hold left alone. The test-mode hold buffers of rounds 2 and
@@ -680,6 +684,13 @@ idle in the functional modes and are given half a core period there. In the
 test modes ``sync``, ``trip`` and ``rst_n`` are asynchronous too, with one
 core period: the tester changes ``rst_n``, which ``test_mode`` takes past
 the reset synchronizers to every flop, only with ``clk`` stopped.
+
+``scan_en`` is held low by case analysis in ``func``, ``bist`` and
+``capture``. The ``shift`` mode leaves it free, and it is timed there as a
+tester input, 0 to 10 ns after ``clk`` at the pins against the 40 ns
+period. Setup and hold of its change after the last shift edge, and after
+the capture edge, are then checked at every corner at the scan flops' SCE
+pins and the clock gates' test enables, together with the shift paths.
 
 Floorplan
 ---------
