@@ -2,7 +2,8 @@
 
 # Select the functional clocks
 # test_mode low passes the pad clocks and the divider through every clock mux.
-# scan_en is left free, so the shift paths get hold repair in the flow.
+# scan_en is left free, so that its paths to the SCE pins and test enables
+# get hold repair against clk in the flow, as in the shift mode.
 set_case_analysis 0 [get_ports test_mode]
 
 # Time scan_en from the clock edge

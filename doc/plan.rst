@@ -666,7 +666,11 @@ capture  ``constraints/capture.sdc``         ``constraints/test.sdc``
 =======  ==================================  ===================================
 
 The flow reads ``constraints/flow.sdc`` and ``constraints/functional.sdc``
-joined, with ``scan_en`` left free so that the shift paths get hold repair.
+joined, with ``scan_en`` left free so that its paths to the scan flops and
+clock gates get hold repair against ``clk``, as in the ``shift`` mode. The
+crossings' ``set_false_path -hold`` leaves out its paths into the
+``adc_clk`` and ``spi_sclk`` registers, so only the ECO's shift-mode rounds
+repair their hold.
 
 In the functional modes ``cmd_div`` is a generated clock on the command clock
 mux's output and ``cmd_clk`` a generated clock on its port, against which the
