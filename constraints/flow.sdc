@@ -6,8 +6,10 @@
 # get hold repair against clk in the flow, as in the shift mode.
 set_case_analysis 0 [get_ports test_mode]
 
-# Time scan_en from the clock edge
-# scan_en reaches 7,192 scan flops and clock gates through a buffer tree of
-# several nanoseconds. Shift times it against its 40 ns clock, so here it
-# arrives at the edge and the tree gets the rest of the core period.
-set_input_delay -clock clk -max 0.0 [get_ports scan_en]
+# Give scan_en the shift mode's setup budget
+# scan_en is static in the functional modes, and the shift mode times its
+# change from 10 ns after clk against the 40 ns scan clock. Against the core
+# period here, the slow rounds would speed up the hold delay that the
+# test-mode rounds add on its paths into the adc_clk and spi_sclk registers,
+# so its setup gets the 30 ns that shift leaves, and its hold stays timed.
+set_max_delay 30.0 -from [get_ports scan_en]

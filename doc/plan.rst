@@ -706,7 +706,9 @@ joined, with ``scan_en`` left free so that its paths to the scan flops and
 clock gates get hold repair against ``clk``, as in the ``shift`` mode. The
 crossings' ``set_false_path -hold`` leaves out its paths into the
 ``adc_clk`` and ``spi_sclk`` registers, so only the ECO's shift-mode rounds
-repair their hold.
+repair their hold. Its setup there has ``set_max_delay 30.0``, the 40 ns
+scan period less the tester's 10 ns, so that the slow rounds leave alone
+the delay that the shift-mode rounds add.
 
 In the functional modes ``cmd_div`` is a generated clock on the command clock
 mux's output and ``cmd_clk`` a generated clock on its port, against which the
