@@ -130,15 +130,17 @@ The update runs these steps:
 
 The previous command of module m is the last command sent for m on the
 command link, safe commands included. It is kept by the sender and is reset
-only by ``rst_n`` (to 0). An engine soft reset does not change it. A sync
-edge during an update starts a stream, so a previous command can change while
-an update runs. The setup stage therefore takes prev[m], the previous command
-of module m, one cycle before it loads m's parameter bank. A frame that was
-ready when the update started can still be sent before the update's own
-frame, or be replaced by it, so the setup stage also takes ready[m], that
-frame's command for m, or prev[m] when no frame was ready. Every command of
-the update lies within the step limit of both (Balancing), whichever of them
-is sent just before it. A safe frame discards the update in progress (Command sender).
+only by ``rst_n`` (to 0). An engine soft reset does not change it.
+
+An update's frame is sent only right after the commands that its windows
+were judged against, which are called prev[m] below. With no frame ready
+when the update starts, prev[m] is the previous command of module m. The
+only stream that can run during the update is then a safe frame, which
+discards the update (Command sender). With a frame ready when the update
+starts, that frame can stream during the update, so prev[m] is the ready
+frame's command for m, and the update's frame is discarded if the ready
+frame is still unsent when the update ends. The setup stage takes prev[m]
+one cycle before it loads m's parameter bank.
 
 Balancing
 ---------
@@ -154,9 +156,9 @@ Balancing
 ``K_BAL`` (u8), ``Q_REF`` (s16), ``DEV_LIMIT`` (u16) and ``STEP_LIMIT``
 (u9) are registers. A write of ``BALANCE``, ``LIMITS`` or ``CAND_SET``
 during an update may act on part of that update, and the next update uses
-the new value. The allowed window of every field of module m is the
-range within ``STEP_LIMIT`` of both prev[m] and ready[m] (Update schedule),
-intersected with 0 to 511. ready[m] always lies in it.
+the new value. The allowed window of every field of module m is
+prev[m] - STEP_LIMIT to prev[m] + STEP_LIMIT (Update schedule), intersected
+with 0 to 511.
 
 Setup
 -----
@@ -178,9 +180,9 @@ Bits        Field    Use
 127:96      spare    Stored and read back, unused by the engine
 ==========  =======  ==========================================
 
-A parameter bank holds a1, a2, the four thresholds, w, q_target, prev[m],
-ready[m] and the pass base (ready[m] for the coarse pass, the coarse result
-for the fine pass). Each candidate carries a 2-bit tag that
+A parameter bank holds a1, a2, the four thresholds, w, q_target, prev[m] and
+the pass base (prev[m] for the coarse pass, the coarse result for the fine
+pass). Each candidate carries a 2-bit tag that
 selects the bank of its module (module m uses bank m mod 3), because the lane
 pipeline holds candidates of up to three modules at once.
 
@@ -201,9 +203,9 @@ For each field of a candidate::
   fine:    step_offset = offset
   value    = base + step_offset
 
-A candidate is in window when every value lies in the window of Balancing.
-Coarse entry 0 of each set should be offset zero, so ready[m] is always
-evaluated. The fine pass is
+A candidate is in window when every value lies in 0 to 511 and within
+``STEP_LIMIT`` of prev[m]. Coarse entry 0 of each set should be offset zero,
+so prev[m] is always evaluated. The fine pass is
 centred on the coarse result.
 
 Prediction
@@ -276,8 +278,8 @@ The selector keeps, per module, the candidate with the lowest key over the
 coarse pass, and continues that running minimum over the fine pass. A
 candidate replaces the held one only when its key is strictly lower, and
 between lanes in one cycle the lower lane wins a tie, so the earlier candidate
-number wins every tie. The held key starts at 2^26 - 1 with ready[m], so a
-module whose candidates are all out of window keeps ready[m], flagged as
+number wins every tie. The held key starts at 2^26 - 1 with prev[m], so a
+module whose candidates are all out of window keeps prev[m], flagged as
 infeasible. In one cycle the
 selector compares both lanes' keys and the held key in parallel from
 registered values and selects with this tie rule.
@@ -350,11 +352,12 @@ A sync edge that arrives during a stream, such as a trip's safe frame, is
 acted on when the stream ends.
 
 The modulator applies a frame at the half-cycle boundary after it has been
-received, so every module changes command at the same boundary. A frame that
-becomes ready while an older ready frame is unsent replaces it. A safe frame
-discards the ready frame and the update in progress, or one that starts in
-the cycle of the safe frame's choice. That update runs to its end, but its
-frame never becomes ready. A frame stream takes 32 beats (about 64 core
+received, so every module changes command at the same boundary. A safe
+frame discards the ready frame and the update in progress, or one that
+starts in the cycle of the safe frame's choice. An update that starts while
+a frame is ready never replaces that frame: its own frame is discarded if
+that frame is still unsent when the update ends. A discarded update runs to
+its end, but its frame never becomes ready. A frame stream takes 32 beats (about 64 core
 cycles).
 
 When the trip latch sets, the sender abandons any command in flight at the

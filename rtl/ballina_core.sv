@@ -108,9 +108,7 @@ module ballina_core #(
   logic [47:0] bank_thr;
   logic [15:0] bank_w;
   logic [23:0] bank_q_target;
-  logic [26:0] bank_low;
-  logic [26:0] bank_high;
-  logic [26:0] bank_base;
+  logic [26:0] bank_prev;
   logic        ready_noted;
   logic [26:0] ready_cmd;
 
@@ -465,7 +463,6 @@ module ballina_core #(
     .a_v1          (a_v1),
     .a_v2          (a_v2),
     .q_target      (q_target),
-    .step_limit    (step_limit),
     .prev_cmd      (prev_cmd),
     .ready_noted   (ready_noted),
     .ready_cmd     (ready_cmd),
@@ -479,9 +476,7 @@ module ballina_core #(
     .bank_thr      (bank_thr),
     .bank_w        (bank_w),
     .bank_q_target (bank_q_target),
-    .bank_low      (bank_low),
-    .bank_high     (bank_high),
-    .bank_base     (bank_base)
+    .bank_prev     (bank_prev)
   );
 
   // Lanes and candidate tables
@@ -503,9 +498,7 @@ module ballina_core #(
     .bank_thr      (bank_thr),
     .bank_w        (bank_w),
     .bank_q_target (bank_q_target),
-    .bank_low      (bank_low),
-    .bank_high     (bank_high),
-    .bank_base     (bank_base),
+    .bank_prev     (bank_prev),
     .base_load     (coarse_done),
     .base_tag      (best_tag),
     .base_cmd      (best_cmd),
@@ -585,7 +578,7 @@ module ballina_core #(
     .lane_cmd     (lane_cmd),
     .init_load    (bank_load),
     .init_tag     (bank_tag),
-    .init_cmd     (bank_base),
+    .init_cmd     (bank_prev),
     .coarse_done  (coarse_done),
     .fine_done    (fine_done),
     .best_tag     (best_tag),

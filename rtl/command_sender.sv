@@ -65,9 +65,12 @@ module command_sender (
   // Track the fill and ready frames
   // A safe frame, from a sync edge with the engine stopped or from the trip,
   // drops the ready frame and the frame of the update in progress, because
-  // both were judged against commands that the safe frame replaces.
+  // both were judged against commands that the safe frame replaces. An
+  // update that started with a frame ready was judged against that frame,
+  // so its own frame is dropped if that one is still unsent at its end.
   assign safe_decide = decide && (trip_latched || engine_stopped);
-  assign frame_ready = update_done && !fill_discard && !trip_latched && !safe_decide;
+  assign frame_ready = update_done && !fill_discard && !trip_latched && !safe_decide
+                       && !(ready_noted && ready_valid && !decide);
 
   always_ff @(posedge clk or negedge rst_engine_n) begin
     if (!rst_engine_n) begin

@@ -10,7 +10,6 @@ module model_setup (
   input  logic [15:0]   a_v1,
   input  logic [15:0]   a_v2,
   input  logic [23:0]   q_target,
-  input  logic [8:0]    step_limit,
   input  logic [431:0]  prev_cmd,
   input  logic          ready_noted,
   input  logic [26:0]   ready_cmd,
@@ -26,9 +25,7 @@ module model_setup (
   output logic [47:0]   bank_thr,
   output logic [15:0]   bank_w,
   output logic [23:0]   bank_q_target,
-  output logic [26:0]   bank_low,
-  output logic [26:0]   bank_high,
-  output logic [26:0]   bank_base
+  output logic [26:0]   bank_prev
 );
 
   logic [6:0]  step;
@@ -42,8 +39,7 @@ module model_setup (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0] a1_held;
   logic [26:0] prev_taken;
-  logic [26:0] prev_held;
-  logic [26:0] base_held;
+  logic [26:0] window_centre;
 
   // Sequence one module
   // step[0]: record address, step[1]: macro read, step[3]: read data in the
@@ -108,10 +104,11 @@ module model_setup (
   assign bank_w = model_rdata[95:80];
   assign bank_q_target = q_target;
 
-  // Bound the step window
-  // A frame that was ready at the update's start can still stream before
-  // this update's frame, or be replaced by it, so every candidate must lie
-  // within the step limit of both the last command sent and that frame's.
+  // Centre the step window
+  // With a frame ready at the update's start, this update's frame can only
+  // follow that frame, so its window is centred there. The command comes
+  // from the sender's registers far across the core and is registered in
+  // step 5, a cycle before the bank load.
   always_comb begin
     prev_taken = '0;
     for (int m = 0; m < 16; m++) begin
@@ -121,29 +118,10 @@ module model_setup (
     end
   end
 
-  // Register the window commands
-  // They come from the sender's registers far across the core, so they are
-  // taken a cycle before the bank load, in step 5.
   always_ff @(posedge clk) begin
-    prev_held <= prev_taken;
-    base_held <= ready_noted ? ready_cmd : prev_taken;
+    window_centre <= ready_noted ? ready_cmd : prev_taken;
   end
 
-  assign bank_base = base_held;
-
-  always_comb begin
-    for (int f = 0; f < 3; f++) begin
-      logic [8:0]  prev_field;
-      logic [8:0]  base_field;
-      logic [9:0]  high_sum;
-      logic [9:0]  low_difference;
-      prev_field = prev_held[9*f +: 9];
-      base_field = base_held[9*f +: 9];
-      high_sum = {1'b0, (prev_field < base_field) ? prev_field : base_field} + {1'b0, step_limit};
-      low_difference = {1'b0, (prev_field > base_field) ? prev_field : base_field} - {1'b0, step_limit};
-      bank_high[9*f +: 9] = high_sum[9] ? 9'd511 : high_sum[8:0];
-      bank_low[9*f +: 9] = low_difference[9] ? 9'd0 : low_difference[8:0];
-    end
-  end
+  assign bank_prev = window_centre;
 
 endmodule

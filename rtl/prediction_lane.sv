@@ -20,9 +20,7 @@ module prediction_lane (
   input  logic [47:0] bank_thr,
   input  logic [15:0] bank_w,
   input  logic [23:0] bank_q_target,
-  input  logic [26:0] bank_low,
-  input  logic [26:0] bank_high,
-  input  logic [26:0] bank_base,
+  input  logic [26:0] bank_prev,
   input  logic        base_load,
   input  logic [1:0]  base_tag,
   input  logic [26:0] base_cmd,
@@ -54,8 +52,7 @@ module prediction_lane (
   logic [47:0] thr_bank [3];
   logic [15:0] w_bank [3];
   logic [23:0] q_target_bank [3];
-  logic [26:0] low_bank [3];
-  logic [26:0] high_bank [3];
+  logic [26:0] prev_bank [3];
   logic [26:0] base_bank [3];
 
   // Stage 2
@@ -64,9 +61,9 @@ module prediction_lane (
 
   // Stage 3
   logic [26:0]        base_s3;
-  logic [26:0]        low_s3;
-  logic [26:0]        high_s3;
+  logic [26:0]        prev_s3;
   logic signed [10:0] value [3];
+  logic signed [11:0] delta [3];
   logic [2:0]         field_ok;
 
   // Stage 4
@@ -239,9 +236,8 @@ module prediction_lane (
         thr_bank[b] <= bank_thr;
         w_bank[b] <= bank_w;
         q_target_bank[b] <= bank_q_target;
-        low_bank[b] <= bank_low;
-        high_bank[b] <= bank_high;
-        base_bank[b] <= bank_base;
+        prev_bank[b] <= bank_prev;
+        base_bank[b] <= bank_prev;
       end else if (base_load && (base_tag == 2'(b))) begin
         base_bank[b] <= base_cmd;
       end
@@ -269,13 +265,13 @@ module prediction_lane (
 
   // Stage 3: add the pass base and check the window
   assign base_s3 = tag_pipe[2][1] ? base_bank[2] : (tag_pipe[2][0] ? base_bank[1] : base_bank[0]);
-  assign low_s3 = tag_pipe[2][1] ? low_bank[2] : (tag_pipe[2][0] ? low_bank[1] : low_bank[0]);
-  assign high_s3 = tag_pipe[2][1] ? high_bank[2] : (tag_pipe[2][0] ? high_bank[1] : high_bank[0]);
+  assign prev_s3 = tag_pipe[2][1] ? prev_bank[2] : (tag_pipe[2][0] ? prev_bank[1] : prev_bank[0]);
 
   always_comb begin
     for (int f = 0; f < 3; f++) begin
       value[f] = $signed({2'b00, base_s3[9*f +: 9]}) + 11'(step_offset_s2[f]);
-      field_ok[f] = (value[f] >= $signed({2'b00, low_s3[9*f +: 9]})) && (value[f] <= $signed({2'b00, high_s3[9*f +: 9]}));
+      delta[f] = 12'(value[f]) - $signed({3'b000, prev_s3[9*f +: 9]});
+      field_ok[f] = (value[f][10:9] == 2'b00) && (delta[f] <= $signed({3'b000, step_limit})) && (-delta[f] <= $signed({3'b000, step_limit}));
     end
   end
 
