@@ -76,14 +76,12 @@ def balance(v1, k_bal, q_ref, dev_limit):
     return targets
 
 
-def in_window(command, previous, step_limit, ready=None):
-    """Every field in 0 to 511 and within the step limit of the previous and the ready command."""
-    if ready is None:
-        ready = previous
-    for value, prev, held in zip(command, previous, ready):
+def in_window(command, prev, step_limit):
+    """Every field in 0 to 511 and within the step limit of prev[m]."""
+    for value, centre in zip(command, prev):
         if value < 0 or value > 511:
             return False
-        if abs(value - prev) > step_limit or abs(value - held) > step_limit:
+        if abs(value - centre) > step_limit:
             return False
     return True
 
@@ -228,8 +226,8 @@ def lane(command, params, q_target):
     }
 
 
-def key(command, previous, step_limit, params, q_target, ready=None):
-    if not in_window(command, previous, step_limit, ready):
+def key(command, prev, step_limit, params, q_target):
+    if not in_window(command, prev, step_limit):
         return KEY_MAX
     result = lane(command, params, q_target)
     if result["zvs_ok"]:
@@ -258,25 +256,18 @@ def select(held_key, held_command, candidates):
     return held_key, held_command
 
 
-def module_update(previous, params, q_target, step_limit, coarse_offsets, fine_offsets, ready=None):
-    """Coarse and fine pass of one module.
-
-    previous is the module's last sent command when its bank is loaded, and
-    ready the command of the frame that was ready at the update's start. The
-    coarse pass is based on the ready command, which the module also keeps
-    when no candidate is in window.
-    """
-    base = previous if ready is None else ready
+def module_update(prev, params, q_target, step_limit, coarse_offsets, fine_offsets):
+    """Coarse and fine pass of one module around prev[m], which it keeps when no candidate is in window."""
     coarse = []
     for offsets in coarse_offsets:
-        command = candidate(base, offsets, step_limit, True)
-        coarse.append((key(command, previous, step_limit, params, q_target, ready), command))
-    coarse_key, coarse_command = select(KEY_MAX, base, coarse)
+        command = candidate(prev, offsets, step_limit, True)
+        coarse.append((key(command, prev, step_limit, params, q_target), command))
+    coarse_key, coarse_command = select(KEY_MAX, prev, coarse)
 
     fine = []
     for offsets in fine_offsets:
         command = candidate(coarse_command, offsets, step_limit, False)
-        fine.append((key(command, previous, step_limit, params, q_target, ready), command))
+        fine.append((key(command, prev, step_limit, params, q_target), command))
     final_key, final_command = select(coarse_key, coarse_command, fine)
     return {
         "command": final_command,
@@ -287,13 +278,23 @@ def module_update(previous, params, q_target, step_limit, coarse_offsets, fine_o
     }
 
 
-def update(words, registers, table, records, previous, ready=None):
-    """One update: frame words, register values, candidate tables, model records, previous commands.
+def window_centres(sent, ready=None):
+    """prev[m] of every module: the ready frame's command if a frame was ready at the update's start.
 
-    previous[m] is module m's last sent command when its bank is loaded. ready
-    is the frame that was ready at the update's start (a list of commands), or
-    None when no frame was ready.
+    sent holds the commands last sent at the update's start. With no frame
+    ready only a safe frame can stream during the update, and it discards
+    the update, so sent is all that a kept frame can follow.
     """
+    return list(sent if ready is None else ready)
+
+
+def update(words, registers, table, records, sent, ready=None):
+    """One update: frame words, register values, candidate tables, model records and the commands at its start.
+
+    sent[m] is the last command sent for module m when the update starts,
+    and ready the frame that was ready then (a list of commands), or None.
+    """
+    prev = window_centres(sent, ready)
     v1, v2, current = sample_store(words)
     targets = balance(v1, registers["k_bal"], registers["q_ref"], registers["dev_limit"])
     step_limit = registers["step_limit"]
@@ -303,8 +304,7 @@ def update(words, registers, table, records, previous, ready=None):
     for m in range(MODULES):
         address = record_address(m, v1[m])
         params = setup(records[address], v1[m], v2[m])
-        result = module_update(previous[m], params, targets[m], step_limit,
-                               coarse_offsets, fine_offsets, None if ready is None else ready[m])
+        result = module_update(prev[m], params, targets[m], step_limit, coarse_offsets, fine_offsets)
         result["address"] = address
         result["q_target"] = targets[m]
         modules.append(result)
@@ -326,6 +326,19 @@ def sender_frame(safe, ready, trip_latched, engine_stopped):
     if trip_latched or engine_stopped:
         return [safe] * MODULES
     return ready
+
+
+def frame_kept(ready_at_start, ready_unsent_at_end, safe_frame_during):
+    """Whether an update's frame becomes ready when the update ends.
+
+    A safe frame during the update discards it. An update that started with
+    a frame ready never replaces that frame, so its frame is dropped if that
+    one is still unsent at its end. A sync edge that chooses the ready frame
+    in the cycle the update ends counts as sending it.
+    """
+    if safe_frame_during:
+        return False
+    return not (ready_at_start and ready_unsent_at_end)
 
 
 # Trace words

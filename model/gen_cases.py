@@ -43,6 +43,7 @@ class Case:
         }
         self.extra = 0
         self.extra2 = 0
+        self.restart_sync = 0
         self.later_writes = []
 
     # Register images
@@ -99,19 +100,14 @@ class Case:
 
     # Expected updates
 
-    def add_update(self, frame, previous, registers=None, ready=None, streamed_from=model.MODULES):
-        """Expected update from the commands last sent at its start and the ready frame, if any.
-
-        A stream of the ready frame in mid-update reaches the modules from
-        streamed_from on before their setup, so they take it as previous.
-        """
+    def add_update(self, frame, sent, registers=None, ready=None):
+        """Expected update from the commands last sent at its start and the frame then ready, if any."""
         regs = dict(self.registers)
         if registers:
             regs.update(registers)
-        seen = [ready[m] if ready and m >= streamed_from else previous[m] for m in range(model.MODULES)]
-        result = model.update(self.frames[frame], regs, self.table, self.records, seen, ready)
+        result = model.update(self.frames[frame], regs, self.table, self.records, sent, ready)
         result["frame"] = frame
-        result["previous"] = list(previous)
+        result["previous"] = list(sent)
         result["step_limit"] = regs["step_limit"]
         result["limits"] = regs["step_limit"] | (regs["dev_limit"] << 16)
         self.updates.append(result)
@@ -161,6 +157,7 @@ class Case:
         header[17] = model.COARSE_PER_LANE
         header[18] = model.FINE_PER_LANE
         header[19] = self.extra2
+        header[22] = self.restart_sync
         if self.later_writes:
             header[20] = len(self.later_writes)
             header[21] = place([value for pair in self.later_writes for value in pair])
@@ -333,11 +330,12 @@ def case_workload():
     steady = chain(case, frames[:7], [safe] * model.MODULES)
 
     # Peak segment: frame 6 comes late, so frame 7 starts before record 6 is
-    # sent, record 6 is sent during update 7, and record 8 replaces record 7
-    # Record 6 is ready when updates 7 and 8 start, and record 7 when update 8 starts.
+    # sent, record 6 is sent during update 7, and update 8 starts with record
+    # 7 ready and ends before the next sync edge, so record 8 is discarded and
+    # record 7 is sent.
     peak_7 = case.add_update(frames[7], steady[5]["commands"], ready=steady[6]["commands"])
     peak_8 = case.add_update(frames[8], steady[6]["commands"], ready=peak_7["commands"])
-    chain(case, frames[9:], peak_8["commands"])
+    chain(case, frames[9:], peak_7["commands"])
     assert peak_7["commands"] != peak_8["commands"]
     assert all(result["infeasible"] == 0 for result in case.updates), "workload must stay feasible"
     return case
@@ -562,9 +560,12 @@ def case_sync():
     u1 = case.add_update(frames[1], u0["commands"])
     u2 = case.add_update(frames[2], u1["commands"])
     u3 = case.add_update(frames[3], u2["commands"])
-    # Frame 4 is held until update 3 ends, so record 3 is ready at its start
+    # Frame 4 is held until update 3 ends, so record 3 is ready at its start.
+    # No sync edge comes during update 4, so record 4 is discarded and the
+    # next sync edge sends record 3.
     u4 = case.add_update(frames[4], u2["commands"], ready=u3["commands"])
-    case.add_update(frames[5], u4["commands"])
+    case.add_update(frames[5], u3["commands"])
+    assert u4["commands"] != u3["commands"]
     assert all(result["infeasible"] == 0 for result in case.updates)
     return case
 
@@ -599,18 +600,21 @@ def case_capture():
 
 
 # Sustained run with a stream in every update
-# Module m's bank is loaded about 44 m - 10 cycles after its frame completes
-# (m >= 3, modules 0 to 2 by cycle 40), and a stream reaches module m about
-# 4 m + 11 cycles after the sync pin rises. Each sync is placed halfway
-# between two modules' setups, so the first module that takes the streamed
-# command as its previous one is known to within about 22 cycles.
-STREAM_FROM = [16, 15, 12, 8, 3, 5, 11, 16, 13, 9, 4]
+# Record k's frame completes SUSTAINED_SYNC_CYCLES[k - 1] core cycles before
+# the next sync edge, which streams record k - 1 in mid-update. Module m's
+# bank is loaded about 44 m - 10 cycles after frame complete, and a stream
+# reaches module m about 4 m + 11 cycles after the sync pin rises, so the
+# syncs put the stream after every setup (680), among them, and before
+# module 3's (89). The rule makes the result independent of that position.
 FIRST_SYNC_CYCLE = 500
+SUSTAINED_SYNC_CYCLES = [680, 617, 485, 309, 89, 177, 441, 680, 529, 353, 133]
+
+# Case B: frame complete to the safe frame's sync edge and to the one after the restart
 DISCARD_SYNC_CYCLE = 384
+RESTART_SYNC_CYCLE = 1238
 
-
-def sync_cycle(streamed_from):
-    return 680 if streamed_from == model.MODULES else 44 * streamed_from - 43
+# The second update of each pair starts just after the first ends, 142 cycles before a sync edge
+PAIR_SYNC_CYCLE = 142
 
 
 def stream_tables(case, rng):
@@ -649,28 +653,48 @@ def case_streams():
     sent = [safe] * model.MODULES
     ready = first["commands"]
     cycle = FIRST_SYNC_CYCLE
-    for streamed_from in STREAM_FROM:
-        assert sync_cycle(streamed_from) < cycle + 344, "an update must end before the next frame completes"
-        cycle = sync_cycle(streamed_from)
-        frame = case.add_frame(random_frame(rng, bins))
-        result = case.add_update(frame, sent, ready=ready, streamed_from=streamed_from)
+    for sync_at in SUSTAINED_SYNC_CYCLES:
+        assert sync_at < cycle + 344, "an update must end before the next frame completes"
+        cycle = sync_at
+        result = case.add_update(case.add_frame(random_frame(rng, bins)), sent, ready=ready)
         result["sync_cycle"] = cycle
         sent, ready = ready, result["commands"]
 
     # A safe frame in mid-update, then an update from the safe command
     case.extra = case.add_frame(random_frame(rng, bins))
     case.extra2 = DISCARD_SYNC_CYCLE
-    case.add_update(case.add_frame(random_frame(rng, bins)), [(511, 511, 511)] * model.MODULES)
-    assert all(result["infeasible"] == 0 for result in case.updates[:len(STREAM_FROM) + 1])
+    restart = case.add_update(case.add_frame(random_frame(rng, bins)), [(511, 511, 511)] * model.MODULES)
 
-    # A ready frame that streams after the first setups, with its own tables
+    # An update that starts with a frame ready, which streams in its middle
+    first_kept = case.add_update(case.add_frame(random_frame(rng, bins)), restart["commands"])
+    streamed = case.add_update(case.add_frame(random_frame(rng, bins)), restart["commands"],
+                               ready=first_kept["commands"])
+    streamed["sync_cycle"] = PAIR_SYNC_CYCLE
+
+    # The converse: sync stays low through update 16, so record 15 is still
+    # unsent at its end and streams at the next sync edge
+    second_kept = case.add_update(case.add_frame(random_frame(rng, bins)), streamed["commands"])
+    held = case.add_update(case.add_frame(random_frame(rng, bins)), streamed["commands"],
+                           ready=second_kept["commands"])
+    held["sync_cycle"] = PAIR_SYNC_CYCLE
+    assert held["commands"][0] != second_kept["commands"][0]
+
+    # Follow the frame that the next sync edge sends
+    sent = held["commands"] if model.frame_kept(True, True, False) else second_kept["commands"]
+    case.add_update(case.add_frame(random_frame(rng, bins)), sent)
+    assert all(result["infeasible"] == 0 for result in case.updates)
+
+    # Case A of the step rule, with its own tables
+    # Update A's frame stays ready while CAND_SET changes, and streams 80
+    # cycles after update B's frame completes. B's windows are centred on A's
+    # (271, 271, 271), and set 1's coarse offsets of -256 give 271 - 16.
     stream_case = Case("streams_ready", 1214)
     stream_bins = stream_tables(stream_case, stream_case.rng)
     safe_a = [stream_case.registers["safe"]] * model.MODULES
     for _ in range(2):
         stream_case.add_frame(random_frame(stream_case.rng, stream_bins))
     update_a = stream_case.add_update(0, safe_a)
-    update_b = stream_case.add_update(1, safe_a, {"cand_set": 1}, ready=update_a["commands"], streamed_from=3)
+    update_b = stream_case.add_update(1, safe_a, {"cand_set": 1}, ready=update_a["commands"])
     update_b["sync_cycle"] = 80
     assert update_a["commands"] == [(271, 271, 271)] * model.MODULES, update_a["commands"]
     assert update_b["commands"] == [(255, 255, 255)] * model.MODULES, update_b["commands"]
@@ -679,6 +703,7 @@ def case_streams():
         result["frame"] += len(case.frames)
         case.updates.append(result)
     case.frames.extend(stream_case.frames)
+    case.restart_sync = RESTART_SYNC_CYCLE
     return case
 
 

@@ -1021,7 +1021,9 @@ module ballina_tb;
   // is ready at the next sync edge, and frames 7 and 8 then follow at the
   // engine's full rate, each completing just after the update before it
   // ends. Record 6 is sent in the last microsecond of update 7 while frame 8
-  // arrives and the host reads bank A back, and record 8 replaces record 7.
+  // arrives and the host reads bank A back. Update 8 starts with record 7
+  // ready and ends before the next sync edge, so record 8 is discarded and
+  // that edge sends record 7.
   task automatic run_workload();
     logic [31:0] data;
     int update_cycles;
@@ -1042,7 +1044,7 @@ module ballina_tb;
     plan_send(7, 6, PEAK_LATE_NS);
     plan(8, EXPECT_NONE, -1);
     plan(9, EXPECT_RECORD, 6);
-    plan(10, EXPECT_RECORD, 8);
+    plan(10, EXPECT_RECORD, 7);
     plan_send(10, 9, FRAME_OFFSET_NS);
     plan(11, EXPECT_RECORD, 9);
     plan_send(11, 10, FRAME_OFFSET_NS);
@@ -1117,9 +1119,9 @@ module ballina_tb;
     end
     print_update_figure();
 
-    // Check record 7 in bank B, since record 8 replaced it before a sync edge
+    // Check the discarded record 8 in bank B, where it ran to its end
     for (int m = 0; m < MODULES; m++) begin
-      check_trace_word(1, 7, m, 1, 0);
+      check_trace_word(1, 8, m, 1, 0);
     end
     expect_reg(REG_UPDATE_COUNT, 11, 32'hFFFF, "UPDATE_COUNT");
     expect_reg(REG_LATE_COUNT, 2, 32'hFFFF, "LATE_COUNT");
@@ -2063,7 +2065,7 @@ module ballina_tb;
     plan_send(5, 3, FRAME_OFFSET_NS);
     plan(6, EXPECT_NONE, -1);
     plan_pulse[6] = 1'b0;
-    plan(7, EXPECT_RECORD, 4);
+    plan(7, EXPECT_RECORD, 3);
     plan_send(7, 5, FRAME_OFFSET_NS);
     plan(8, EXPECT_RECORD, 5);
     start_schedule($realtime + 1000.0, 9);
@@ -2085,6 +2087,8 @@ module ballina_tb;
     expect_alert(1'b1, "after a late update");
 
     // Frame complete during an update, then a missing sync
+    // Record 4's update starts with record 3 ready and ends with it unsent,
+    // so record 4 is discarded and the next sync edge sends record 3.
     at_half(5, 1300.0);
     send_record(4, -1);
     held_lead_ns = adc_last_word_time - frame_last_word[5];
@@ -2106,7 +2110,7 @@ module ballina_tb;
     at_half(6, 5000.0);
     expect_reg(REG_HALF_INDEX, 6, 32'hFFFF, "HALF_INDEX after a missing sync");
     expect_reg(REG_FLAGS, FLAG_LATE | FLAG_UPDATE_OVERRUN, 32'h1FF, "FLAGS after an update overrun");
-    expect_reg(REG_UPDATE_COUNT, 5, 32'hFFFF, "UPDATE_COUNT with a replaced ready frame");
+    expect_reg(REG_UPDATE_COUNT, 5, 32'hFFFF, "UPDATE_COUNT after the update that started with record 3 ready");
 
     // The held frame counts from its own frame complete
     // Record 4's update starts when record 3's ends, so its latency is the
@@ -2129,10 +2133,11 @@ module ballina_tb;
       fail($sformatf("UPDATE_LAST is %0d cycles after an update that started at its frame", data[15:0]));
     end
 
-    // Samples of the frame that was held over the ADC link reset
+    // Samples and commands of the discarded update, whose frame was held over the ADC link reset
     for (int m = 14; m < MODULES; m++) begin
       check_trace_word(0, 4, m, 0, 0);
       check_trace_word(0, 4, m, 0, 1);
+      check_trace_word(0, 4, m, 1, 0);
     end
   endtask
 
@@ -2327,22 +2332,33 @@ module ballina_tb;
     return int'(record_word(record, 52));
   endfunction
 
-  // Run 12: streams in mid-update and safe frames that discard an update
+  // Run 12: streams in mid-update, a safe frame that discards an update, and
+  // updates that start with a frame ready
   // Records 0 to 11 come one per half-cycle, each frame so late that its
   // update runs past the next sync edge, so from record 1 on the record
-  // before streams in the middle of every update. Record k's frame completes
-  // record_sync_cycle(k) core cycles before that sync edge.
+  // before is ready at the update's start and streams in its middle. Record
+  // k's frame completes record_sync_cycle(k) core cycles before that sync
+  // edge. The discarded update takes a trace slot, so records from 12 on
+  // are one slot later.
   task automatic run_streams();
     logic [31:0] data;
     int sustained;
     int discard_frame;
+    int held;
+    int case_a;
+    int f;
+    int restart_cycles;
+    real restart_sync;
     watchdog_ns = 1.5e6;
     sustained = 12;
+    held = sustained + 4;
+    case_a = sustained + 6;
     load_case();
     bring_up(200.0);
     write_case();
     reg_write(REG_CTRL, CTRL_TABLES_VALID);
     discard_frame = int'(cases[15]);
+    for (int r = sustained; r < MAX_RECORDS; r++) record_slot[r] = r + 1;
     plan(0, EXPECT_SAFE, -1);
     plan(1, EXPECT_NONE, -1);
     for (int r = 0; r < sustained; r++) begin
@@ -2350,14 +2366,38 @@ module ballina_tb;
       plan(r + 2, EXPECT_RECORD, r);
     end
 
-    // A safe frame in mid-update, then a sync edge with nothing ready
+    // A safe frame in mid-update, and the sync edge after the restart pulsed by hand
     plan_frame[sustained + 1] = discard_frame;
     plan_frame_at[sustained + 1] = offset_before_sync(int'(cases[19]));
     plan(sustained + 2, EXPECT_SAFE, -1);
     plan(sustained + 3, EXPECT_NONE, -1);
+    plan_pulse[sustained + 3] = 1'b0;
     plan_send(sustained + 3, sustained, FRAME_OFFSET_NS);
     plan(sustained + 4, EXPECT_RECORD, sustained);
-    start_schedule($realtime + 1000.0, sustained + 5);
+
+    // Record 14 starts with record 13 ready, which streams in its middle
+    plan_send(sustained + 4, sustained + 1, FRAME_OFFSET_NS);
+    plan(sustained + 5, EXPECT_RECORD, sustained + 1);
+    plan(sustained + 6, EXPECT_RECORD, sustained + 2);
+
+    // Record 16 starts with record 15 ready, and sync stays low through its update
+    plan_send(sustained + 6, sustained + 3, FRAME_OFFSET_NS);
+    plan(sustained + 7, EXPECT_NONE, -1);
+    plan_pulse[sustained + 7] = 1'b0;
+    plan(sustained + 8, EXPECT_RECORD, sustained + 3);
+    plan_send(sustained + 8, sustained + 5, FRAME_OFFSET_NS);
+    plan(sustained + 9, EXPECT_RECORD, sustained + 5);
+    start_schedule($realtime + 1000.0, sustained + 10);
+
+    // Send the second frame of each pair just after the first update ends
+    fork
+      begin
+        wait_until(half_time(sustained + 4, offset_before_sync(record_sync_cycle(sustained + 2))));
+        send_record(sustained + 2, -1);
+        wait_until(half_time(sustained + 6, offset_before_sync(record_sync_cycle(held))));
+        send_record(held, -1);
+      end
+    join_none
     at_half(0, 700.0);
     reg_write(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN);
     for (int h = 2; h <= sustained; h += 5) begin
@@ -2367,6 +2407,7 @@ module ballina_tb;
                      h - 2, h - 1));
     end
 
+    // Stop 12 cycles before a sync edge in mid-update, restart 12 cycles before the next
     at_half(sustained + 1, 1500.0);
     reg_write(REG_SAFE_CMD, 32'h07FF_FFFF);
     safe_cmd = 27'h7FF_FFFF;
@@ -2374,34 +2415,57 @@ module ballina_tb;
     note("engine stopped 12 cycles before a sync edge in mid-update");
     at_half(sustained + 2, 1500.0);
     expect_reg(REG_LAST_CMD, {5'b0, safe_cmd}, 32'h07FF_FFFF, "LAST_CMD of module 0 after the safe frame");
-    expect_reg(REG_LAST_CMD + 15, {5'b0, safe_cmd}, 32'h07FF_FFFF, "LAST_CMD of module 15 after the safe frame");
-    write_landing_at(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN, half_time(sustained + 3, -12.0 * period_ns));
-    note("engine started 12 cycles before a sync edge, after the discarded update ended");
-    at_half(sustained + 3, 1500.0);
-    expect_reg(REG_UPDATE_COUNT, sustained + 1, 32'hFFFF, "UPDATE_COUNT with the discarded update");
+    restart_cycles = int'(cases[22]) - int'(cases[19]);
+    restart_sync = half_time(sustained + 2, restart_cycles * period_ns);
+    write_landing_at(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN, restart_sync - 12.0 * period_ns);
+    wait_until(restart_sync);
+    note($sformatf("engine started 12 cycles before a sync edge %0d cycles after the discarded frame completed",
+                   int'(cases[22])));
+    sync_pulse();
+    wait_until(restart_sync + stream_window_ns);
+    f = frame_after(restart_sync, sync_latency_ns);
+    if (f >= 0) begin
+      fail($sformatf("sync edge after the restart: a frame was sent where none was ready, module 0 %s after %s",
+                     command_text(rx_command[f][0]), command_text(rx_before[f][0])));
+    end else if (frames_between(restart_sync, $realtime) != 0) begin
+      fail("sync edge after the restart: a frame was sent where none was ready");
+    end else begin
+      note("sync edge after the restart: nothing sent, as expected");
+    end
     expect_reg(REG_LATE_COUNT, 2, 32'hFFFF, "LATE_COUNT after the sync edge with nothing ready");
+    expect_reg(REG_UPDATE_COUNT, sustained + 1, 32'hFFFF, "UPDATE_COUNT with the discarded update");
+    expect_reg(REG_LAST_CMD + 15, {5'b0, safe_cmd}, 32'h07FF_FFFF, "LAST_CMD of module 15 after the restart");
+
+    // The frame ready at record 16's start is still unsent at its end
+    at_half(sustained + 7, 2000.0);
+    note("sync held low through the update that started with record 15 ready");
+    at_half(sustained + 8, 2000.0);
+    expect_reg(REG_UPDATE_COUNT, sustained + 6, 32'hFFFF, "UPDATE_COUNT after the update with its frame dropped");
     finish_schedule();
-    expect_reg(REG_UPDATE_COUNT, sustained + 2, 32'hFFFF, "UPDATE_COUNT");
+    expect_reg(REG_UPDATE_COUNT, sustained + 7, 32'hFFFF, "UPDATE_COUNT");
     expect_reg(REG_LATE_COUNT, 2, 32'hFFFF, "LATE_COUNT");
     expect_reg(REG_FLAGS, FLAG_LATE, FLAG_LATE | FLAG_UPDATE_OVERRUN | FLAG_START_REFUSED | FLAG_ACCESS_REFUSED,
                "FLAGS after the sustained streams");
     print_update_figure();
-    expect_last_commands(sustained);
+    expect_last_commands(sustained + 5);
+    check_trace_word(0, held, 0, 1, 0);
+    check_trace_word(0, held, 15, 1, 0);
 
     // A ready frame that streams after the update's first setups
     // The first update's frame stays ready while CAND_SET changes, and
-    // streams 80 cycles after the second update's frame completes.
+    // streams 80 cycles after the second update's frame completes. The
+    // second update's windows are centred on the first one's commands.
     reg_write(REG_CTRL, CTRL_TABLES_VALID);
     write_later_case();
-    safe_cmd = record_previous(sustained + 1, 0);
+    safe_cmd = record_previous(case_a, 0);
     plan_clear();
     plan(0, EXPECT_SAFE, -1);
-    plan_send(0, sustained + 1, 2800.0);
+    plan_send(0, case_a, 2800.0);
     plan(1, EXPECT_NONE, -1);
     plan_pulse[1] = 1'b0;
-    plan_send(1, sustained + 2, offset_before_sync(record_sync_cycle(sustained + 2)));
-    plan(2, EXPECT_RECORD, sustained + 1);
-    plan(3, EXPECT_RECORD, sustained + 2);
+    plan_send(1, case_a + 1, offset_before_sync(record_sync_cycle(case_a + 1)));
+    plan(2, EXPECT_RECORD, case_a);
+    plan(3, EXPECT_RECORD, case_a + 1);
     start_schedule($realtime + 1000.0, 4);
     at_half(0, 200.0);
     reg_write(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN);
@@ -2411,8 +2475,8 @@ module ballina_tb;
     reg_write(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN);
     note("CAND_SET 1 with the first update's frame still ready");
     finish_schedule();
-    expect_last_commands(sustained + 2);
-    expect_reg(REG_UPDATE_COUNT, sustained + 4, 32'hFFFF, "UPDATE_COUNT at the end");
+    expect_last_commands(case_a + 1);
+    expect_reg(REG_UPDATE_COUNT, case_a + 3, 32'hFFFF, "UPDATE_COUNT at the end");
   endtask
 
   // Watchdog
