@@ -208,6 +208,8 @@ Trip freeze while both banks are held       Lost, FLAGS.trace_overflow
 Frame complete during an update             Held, the update follows,
                                             FLAGS.update_overrun
 Frame complete during a stream only         Held, the update follows, no flag
+Update ends while the frame ready at its    The update's frame is discarded,
+start is unsent                             the ready frame is sent
 Frame complete with the engine stopped      Dropped, no update follows
 Safe frame during an update                 The update's frame is discarded
 sync with no ready frame                    Nothing sent, LATE_COUNT
