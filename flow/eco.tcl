@@ -716,7 +716,19 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $changed] nets changed in this round"
-if {$route && [llength $changed] == 0} {
+# Leave a routing round early only if no earlier round's net waits for it
+# either. Trial r16u's round 10h changed nothing of its own and left the
+# 16 nets that round 10 had buffered with their old wires: sign-off's
+# antenna check then read 722.9 on net17566 at Metal5.
+set waiting 0
+if {$route} {
+  foreach name [split [string trim [read [open $::env(BALLINA_CHANGED)]]] "\n"] {
+    if {$name ne "" && [$block findNet $name] ne "NULL"} {
+      incr waiting
+    }
+  }
+}
+if {$route && [llength $changed] == 0 && $waiting == 0} {
   write_db $::env(BALLINA_ECO)
   file copy -force $::env(BALLINA_CHANGED) $::env(BALLINA_CHANGED_OUT)
   puts "eco: nothing to repair; wrote $::env(BALLINA_ECO) unchanged"
