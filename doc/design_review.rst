@@ -7,8 +7,9 @@ of the plan added cases R14 to R18, R19 was found while the pad table was
 drawn, R20 came from the placement runs, and R21 to R24 from the routed
 runs' sign-off and the feed probes of records r04 and r05, R25 and R26 from
 records r05 and r06, R27 to R29 from release 1.0's GDS under every deck of
-the kit, R30 from the ECO of run r13, R31 and R32 from run r14, and R33
-from trial r15t. Each row gives the failing case, its severity, the fix (or the reason for none) and the testbench run
+the kit, R30 from the ECO of run r13, R31 and R32 from run r14, R33
+from trial r15t, R34 to R37 from a reading of release 1.0's RTL and
+constraints against the specification, and R38 from trial r16u. Each row gives the failing case, its severity, the fix (or the reason for none) and the testbench run
 or flow run that covers it. Testbench runs are named by their plusarg
 (``test=workload`` and so on).
 
@@ -123,4 +124,24 @@ R33    high      The last slow round mended nets after the       Round 10 only e
                  buffer on host_model_din[8] left A_DIN[8] of    its own (e1395c7)
                  model SRAM M1 0.076 ns short of hold at fast
                  (trial r15t)
+R34    high      A stream during an update changed the           An update's window is centred on the frame      ``test=streams``, ``test=workload``,
+                 previous commands that the setup stage read     ready at its start, or on the previous          ``test=sync`` and the step-rule monitor
+                 live, and a ready frame could stream before     commands when none is ready; a safe frame       in every run
+                 the update's own frame: 31 steps after (271,    discards the update, and an update's frame
+                 271, 271) against a limit of 16                 never replaces an unsent ready frame
+R35    medium    A frame that completed while the engine was     The sample store holds a frame only while the   ``test=bist`` (frames while stopped and
+                 stopped started an update at the restart, and   engine runs (run, tables valid, no engine       before a BIST run)
+                 after BIST UPDATE_MAX read 35,819 cycles        reset, no BIST)
+R36    medium    sync or bist_start high as rst_n rises was      Each detector counts an edge only after a       ``test=resets``
+                 taken as a rising edge: a safe frame,           sampled low level has passed its synchronizer
+                 HALF_INDEX 1, or a BIST run with no edge
+R37    medium    Every sign-off mode held scan_en by case        The shift mode leaves scan_en free, timed       sign-off's shift mode at every corner
+                 analysis, so its switch between shift and       0 to 10 ns after clk against the 40 ns scan     (trial r16u)
+                 capture was timed nowhere                       clock; the flow gives it the 30 ns that shift
+                                                                 leaves, so the slow rounds keep the hold
+                                                                 delay of the shift-mode rounds
+R38    high      The ECO's round 10h found no hold to repair     A routing round leaves early only when no       trial r16u: sign-off's antenna group
+                 and left before routing round 10's nets, which  earlier round's net waits for it (c4a85be)
+                 kept their old wires: net17566 read 722.92
+                 against 200 at Metal5 (trial r16u)
 =====  ========  ==============================================  ==============================================  ==========================================

@@ -442,21 +442,22 @@ rst_n pad              Every domain. Released through a 2-stage   100 ns
                        directly, so sclk must be idle when rst_n
                        rises.
 spi_cs_n high          Bit counter and output shifter only        50 ns
-CTRL.adc_reset         ADC receiver, both FIFO pointers together, register
-                       and the sample store's partial frame.      write
-                       Words are discarded until the next
-                       adc_frame.
+CTRL.adc_reset         ADC receiver, both FIFO pointers           register
+                       together and the sample store's partial    write
+                       frame. Words are discarded until the
+                       next adc_frame.
 CTRL.engine_reset      Balancing, setup, lanes, selector,         register
                        sequencer, the sender's frame buffers and  write
                        both FIFO pointers. A held frame is
                        dropped. An update in progress is
                        abandoned and sends no frame. The modules
                        it had finished count in
-                       INFEASIBLE_COUNT and set FLAGS.infeasible,
-                       and INFEASIBLE keeps the last completed
-                       update. A command stream in progress is
-                       sent whole. Previous commands, registers
-                       and trace are kept.
+                       INFEASIBLE_COUNT and set
+                       FLAGS.infeasible, and INFEASIBLE keeps
+                       the last completed update. A command
+                       stream in progress is sent whole.
+                       Previous commands, registers and trace
+                       are kept.
 =====================  =========================================  ==========
 
 The 100 ns of ``rst_n`` covers three periods of the slowest running clock
