@@ -63,6 +63,9 @@ p30     6566a84     r14 clock tree    n/a            n/a           n/a          
 r15t    dfeba67     ECO, 4 groups     +0.381 ns      0.0 ns        -0.076 ns      0         not run    not read
 r15     dfeba67     ECO, stopped      not read       not read      not read       0         not run    not read
 r15u    e1395c7     ECO rounds 10-11  +0.380 ns      0.0 ns        +0.090 ns      0         0 (*)      not read
+r16t    48ea8a2     global route      not read       not read      not read       n/a       not run    1.873 mm2 at the tree
+r16u    c4a85be     ECO, sign-off     +0.447 ns      0.0 ns        +0.094 ns      0         1          1.896 mm2 (52.5%)
+r16     2a1016d     ECO, stopped      not read       not read      not read       0         not run    not read
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -421,3 +424,19 @@ Notes on the rows:
   slow. DRC 0 counted (906 Pad.fR not counted; wells 0). The clock report
   met every target, clk skew 0.762 ns at typical. GDS SHA-256 begins
   0e7c4a30ee3a (runs/r15_clock_wire.txt).
+- Trial r16t (48ea8a2, the first RTL of release 1.2) ran ``make gds`` in a
+  fresh clone and was stopped in global route. Its tree stage read
+  1,872,714 um2 of design area, 15.0k um2 over 7933101's at the same stage,
+  and its worst path ran into the lanes' new window bounds (record r16).
+- Trial r16u is ``make gds`` in a fresh clone of 1475119 (2:18:59), then
+  ECO round 10h onward at c4a85be on its own round-10 database and the
+  ``signoff`` target's steps at c4a85be (record r16). Sign-off ended
+  SIGNOFF FAIL: 26 groups passed, drc failed on one M2.b notch inside net
+  _26968_, routing open on its 'tool:' row. The row's timing is
+  sign-off's: setup +0.447 ns at func slow, hold +0.094 ns at fast. GDS
+  SHA-256 50f8a2364d53....
+- r16 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+  2a1016d, stopped by hand in its fill at 14:27 once r16u showed that
+  round 10h had left round 10's nets unrouted (R38). Its flow's final
+  database and its ECO databases through round 10 have the SHA-256 of
+  r16u's.

@@ -9,63 +9,69 @@ for each module to the modulator. It is built in IHP SG13G2 at 120 MHz with a
 76-pad ring, an L-shaped core and seven SRAM macros, from SystemVerilog
 through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip, trial r15u (written by make image STYLE=routed)](runs/routed.png)
+![Routed chip, trial r16u (written by make image STYLE=routed)](runs/routed.png)
 
 The specification (Ballina-MPC specification), the ports, registers and
 protocols (Ballina-MPC interface) and the review table (Ballina-MPC design
 review) are in doc/, with the pad list (Ballina-MPC pad list) and the integration notes (Ballina-MPC integration notes). Run records are in runs/.
 
-## Release 1.1 (not made yet)
+## Release 1.2 (not made)
 
-Release 1.1 is to be the same design, RTL frozen, with its GDS clean under
-every deck of the kit. Its layout fixes are in and proven: the trace
-pair's seam is 3.54 um, so that sign-off's black-box layout of T1 and T2
-keeps no well shape of the other macro (9a11bb8; runs/r13_nwell_cause.txt),
-and the tiled fill keeps the filler space between its own shapes
-(0d51907; runs/r13_fill_probe.txt). On run r14's GDS sign-off's wells part
-reads 0 NW.b1 (release 1.0: 516) and the fill's read-back finds no pair
-under 0.42 um.
+Release 1.2 is to mend four faults of release 1.0 (*Ballina-MPC design
+review*, R34 to R37), as a new run from a new RTL freeze (RTL freeze,
+below), not as an ECO on a frozen database:
 
-No candidate has passed a full run yet. r13 (0d51907) was stopped after
-its GDS, 2.18 ns short of setup at slow (record r13). r14 (6566a84), one
-`make signoff` in a fresh clone in 3:55:12, ended **SIGNOFF FAIL** on one
-pin, fanout22718/X at 325.1 fF against 300 at slow, and missed the plan's
-clk skew target at typical by 7 ps (0.807 ns against 0.8); setup passed
-at +0.112 ns at func slow, less than release 1.0's +0.240 ns (record r14,
-with its before-and-after table against r12). Commits 4ce24e4 and d998e3e
-add an ECO round that mends that pin and the lost margin (trial r14f,
-runs table).
+- An update's frame follows only the commands that its windows were
+  judged against (*Ballina-MPC specification*, Update schedule and Command
+  sender). With a frame ready when an update starts, every module's window
+  is centred on that frame's command, and the update's frame is discarded
+  if the ready frame is still unsent when the update ends. A safe frame
+  discards the ready frame and the update in progress.
+- A frame that completes while the engine is stopped is dropped, and so is
+  a held frame when the engine stops.
+- sync and bist_start count a rising edge only after the pin has been seen
+  low after the reset.
+- Sign-off's shift mode times scan_en as a tester input, 0 to 10 ns after
+  clk against the 40 ns scan clock, at every corner, and the ECO's
+  shift-mode rounds repair its hold.
 
-The skew miss came from one tree net: routed, the wires of
-clkbuf_2_3_1_core_clk that cross T0 took 0.45 to 0.52 ns at slow, where
-the tree stage had estimated them at 0.15 to 0.18 ns and no other tree
-wire took over 0.36 ns (probe p30). Commit dfeba67 lets the ECO's slow
-rounds 1 and 4 buffer such wires; trial r15t then met the skew target,
-0.762 ns at typical, but missed hold at fast by 0.076 ns on a path whose
-net the last slow round had buffered after the last hold repair. Commit
-e1395c7 follows that round with a fast hold round. Trial r15u, its ECO
-rounds 10 to 11 on r15t's databases, gives:
+The candidate is commit c4a85be. **It is not a release**: on its layout
+sign-off ends SIGNOFF FAIL on one DRC marker, and no single `make signoff`
+of c4a85be has run from a clean checkout. The layout is trial r16u's
+(record r16): `make gds` in a fresh clone of 1475119, then ECO round 10h
+onward again at c4a85be on its own round-10 database, since the earlier
+round 10h had left round 10's 16 nets with their old wires (R38; sign-off's
+antenna group read 722.92 against 200 on net17566). The commits after
+1475119 change the bench, the model, its cases, documents and round 10h
+only. Run r16, `make signoff` in a fresh clone of 2a1016d, repeated
+r16u's databases byte for byte through ECO round 10 and was stopped.
 
-- the full sign-off run (`signoff run signoff/ballina.toml`, 12 jobs) on
-  r15u's layout: 27 groups passed, routing open on its 'tool:' row alone,
-  and the record group failed on one figure, excepted_endpoints 20,488
-  against release 1.0's 20,396 in runs/signoff.csv, which a `--record`
-  run of the candidate rewrites. Setup +0.380 ns at func slow (release
-  1.0: +0.240), hold +0.090 ns at fast (+0.044); electrical 37 of 37; DRC
-  0 counted (906 Pad.fR inside the bond pads' black boxes not counted;
-  wells 0; the kit's extra rules left out); LVS 26 of 26; power 91.83 mW;
-  IR 0.318% at worst;
-- the project's clock report at typical: every clock meets the plan's
-  targets, clk registers 1.979 to 2.740 ns, 0.762 ns of skew;
-- GDS SHA-256 0e7c4a30ee3a41e0592923ffde8f0431cee174ce8939338ecf550284cbb1780f
-  (runs/r15_clock_wire.txt).
+Sign-off on r16u's layout (the `signoff` target's steps at c4a85be):
 
-The release 1.1 candidate is commit e1395c7. Its fresh-clone
-`make signoff`, `make drc-every` on its GDS, the release run and the views
-have not run yet. The every-deck run may use r15u's GDS if the clean
-run's has the same SHA-256: the ECO's databases of r15t repeat those of
-the stopped run r15 of dfeba67 byte for byte (runs/r15_clock_wire.txt).
-Release 1.0 below stays the release, and the targets table stays r12's.
+- SIGNOFF FAIL, 26 groups passed. drc failed on one M2.b marker (Metal2
+  space or notch, 0.21 um) at (795.36, 1137.11), a 5 nm step inside net
+  _26968_'s own Metal2 beside a Via2. routing is open on its 'tool:' row.
+- Setup +0.447 ns at func and bist slow, +0.911 ns at shift and capture
+  slow. Hold +0.278 ns slow, +0.169 ns typical, +0.094 ns fast. scan_en is
+  timed in the shift mode at every corner (87,754 timed endpoints, r12
+  80,240).
+- Electrical 37 of 37, antenna 1 of 1, LVS 26 of 26, power 88.26 mW, IR
+  0.317% at the peak workload's power, BIST workload 84.92 mW and 0.346%.
+  Current density 31.3% of the limit at 1.25 times the peak workload,
+  35.1% on the BIST workload.
+- Utilization 52.5% routed (946,324 um2 of cells), 52,809 placed cells.
+  Clock report at typical: every clock meets its target, clk insertion
+  2.362 ns, skew 0.595 ns. Update latency 816 cycles. Mutants 27 of 30.
+- GDS SHA-256 50f8a2364d535b741ac53ec7cbc8f9def615d976794ce6d9c60ae9f5c2532ca1.
+  `make drc-every`, the kit's stricter antenna deck, the release run and
+  `make views` have not run on it.
+
+Release 1.1 was to be release 1.0's design with its GDS clean under every
+deck of the kit. It was not made. Its layout fixes are in the flow: the
+trace pair's seam of 3.54 um (9a11bb8, runs/r13_nwell_cause.txt), the
+tiled fill's filler space (0d51907, runs/r13_fill_probe.txt), the ECO's
+clock-wire mend (dfeba67) and round 10h (e1395c7); r16u's fill read back
+no pair under 0.42 um.
 
 ## Release 1.0
 
@@ -77,12 +83,15 @@ signed off: the verdict is SIGNOFF OPEN, not SIGNOFF PASS**, on one
 with that row open. `signoff run signoff/ballina.toml --release` on r12's
 layout ended SIGNOFF FAIL on that row alone, since a release admits no
 open row (runs/r12_release.txt). The hand-off views were written from r12
-by `make views`, with a MANIFEST.txt that names the commit. Later commits
-add only records and documents.
+by `make views`, with a MANIFEST.txt that names the commit. Release 1.0
+still builds from 6fb1c4b; main has changed its RTL, constraints and flow
+since (Release 1.2, above).
 
 ## Targets and results
 
-The figures are from run r12 (record r12). Sign-off judged the ECO variant
+This table is release 1.0's, at commit 6fb1c4b, not main's: release 1.2's
+candidate figures are in its section above. The figures are from run r12
+(record r12). Sign-off judged the ECO variant
 with every check but the kit's extra DRC rules, and wrote runs/signoff.csv
 from its figures, since the new peak workload changes the power figures
 that the record compares. r12's flow repeats r11's: every database from
@@ -133,10 +142,11 @@ of them is committed.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8258cae (the model setup's registered
-multiplier operands), the last change that a run called for. Runs r04 to
-r08 implement it. From the freeze on, CI runs the bench, the mutants and
-line and branch coverage on every landing (`make ci-checks`).
+The RTL is frozen at commit 1475119 (the step window centred on the frame
+ready at an update's start), the last RTL change of release 1.2, which
+trial r16u implements. Release 1.0's RTL was frozen at 8258cae. CI runs
+the bench, the mutants and line and branch coverage on every landing
+(`make ci-checks`).
 
 ## Sign-off
 
@@ -218,10 +228,12 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   floorplan check stands in. It is the only item between r12 and SIGNOFF
   PASS, and the release run fails on it, since a release admits no pending
   row. Tried again at signoff 1.6d on r14's layout (`signoff run
-  signoff/ballina.toml --only routing`, 596 s, 2026-12-26): the same 56
-  nets, the bond pads' TopMetal2 ports, and 5 of 6 routing items passed.
+  signoff/ballina.toml --only routing`, 596 s, 2026-12-26), and in trial
+  r16u's full sign-off (signoff 1.6d, 2026-12-27): the same 56 nets, the
+  bond pads' TopMetal2 ports, and 5 of 6 routing items passed.
 - The flow's own final database misses setup by 1.89 ns (TNS -6.65 ns) on
-  the ECO's extraction in r08 to r12 (the ECO stage closes it); the
+  the ECO's extraction in r08 to r12, and by 0.38 ns (TNS -2.62 ns) in
+  trial r16u (the ECO stage closes it); the
   target for it (within 0.3 ns) is not met in any clean-checkout run.
   Three attempts have been made: the GRT-0116 fix, so that the repair
   after global routing runs at all (r07h); the ECO's scaled wire estimates
@@ -273,16 +285,6 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   u_trace1 is not read, since SPI reads one trace word per 2.85 us
   transfer, and each model macro is read once. The BIST workload, with
   every macro busy at every cycle, stays the second variant.
-- The specification says that the previous commands cannot change during
-  an update, because an update starts only when no stream is in progress.
-  A sync edge during an update does start a stream, and the setup stage
-  reads each module's previous command when it loads that module's bank,
-  so a stream in mid-update gives the modules set up after it the new
-  commands. In the peak workload the stream starts after module 14's
-  setup and sends module 15's command after module 15's setup, so update 7
-  takes the commands sent before it in every module (its trace entry is
-  checked), and no run puts a stream earlier in an update. This was found
-  by reading the RTL and is not changed, since the RTL is frozen.
 - The kit's antenna deck in the stricter copy that 'signoff help closing'
   gives (a driver joined only by a higher metal does not count) was run
   outside make on r09's and r11's GDS (runs/r09_antenna_strict.txt,
@@ -346,29 +348,38 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   of sg13g2_buf_8 clear of the macros (five buffers here). Trials r15t and
   r15u meet the target: clk registers 1.979 to 2.741 and 2.740 ns, 0.762 ns
   of skew.
-  No fresh-clone run carries it yet.
+  Trial r16u's layout, from a fresh clone, has no tree wire over 0.4 ns
+  at slow, so the mend adds no buffer there; its clk skew is 0.595 ns.
 - Trial r15t (dfeba67) missed hold at fast by 0.076 ns (0.040 ns at
   typical), model_low_word[8] to A_DIN[8] of model SRAM M1: the ECO's
   last slow round, which mends only and routed its own nets, buffered
   that path's net after the last hold repair. e1395c7 makes that round
   edit only and adds a fast round 10h that repairs hold and routes its
   nets; trial r15u reads +0.090 ns of hold at fast (review R33).
-- Less recovery margin at slow in shift and capture: +0.265 ns in trial
-  r15u (r14 +0.314 ns, r12 +1.553 ns), rst_n to a command-sender RESET_B
-  under the functional set_max_delay. The reset reaches the flops through
-  22 stages of fanout buffers, most of them sg13g2_buf_1 and buf_2 from
-  the flow's and the ECO's repair_design, 7.74 ns in all. It passes; the
-  cause of the loss against r12 was not traced further.
+- Less recovery margin at slow in shift and capture: +0.911 ns in trial
+  r16u, +0.265 ns in trial r15u (r14 +0.314 ns, r12 +1.553 ns). In r15u
+  it was rst_n to a command-sender RESET_B under the functional
+  set_max_delay, through 22 stages of fanout buffers, most of them
+  sg13g2_buf_1 and buf_2 from the flow's and the ECO's repair_design,
+  7.74 ns in all. It passes; r16u's path was not read, and the cause of
+  the loss against r12 was not traced further.
 - The ECO repairs hold at the slow corner only in rounds 1 and 2, before
   the first route. In trial r14t the first route left A_ADDR[0] of T0 and
   T1 at -0.005 ns of slow hold; round 7's repair_design then buffered the
   net, and the run ends at +0.155 ns at sign-off. A round-7 hold repair at
   slow was probed (probe p21) and reverted, since no full run carries it.
-- The ECO's last reports read -0.15 ns in their group 'path delay', on
-  scan_en to the SCE pins of u_core.u_spi_target's shift registers. Only
-  the flow's constraints time these paths, which leave scan_en free so
-  that the flow repairs the shift paths' hold; sign-off's four modes hold
-  scan_en constant and do not time them (record r14).
+- Release 1.0's sign-off modes all held scan_en by case analysis, so its
+  switch between shift and capture was timed in no mode (R37). Release
+  1.0's layout keeps that gap; its ECO's last reports read -0.15 ns on
+  scan_en to the SCE pins of u_core.u_spi_target's shift registers under
+  the flow's own constraints only (record r14). From 1cee1df the shift
+  mode times scan_en at every corner, and trial r16u passes it there.
+- The release 1.2 candidate's layout (trial r16u) misses DRC on one M2.b
+  marker, a 5 nm step in net _26968_'s own Metal2 at (795.36, 1137.11),
+  which the router did not report (record r16). It needs a scripted ECO
+  stage that routes the net again, and a sign-off after it; neither has
+  run. No single `make signoff` of the candidate commit has run from a
+  clean checkout.
 - Release 1.0 is made at commit 6fb1c4b with the design not signed off.
   Its release run (`signoff run signoff/ballina.toml --release` on r12's
   layout, 49:43) ended SIGNOFF FAIL on routing:top_layer alone, the
