@@ -104,10 +104,10 @@ Sign-off of r16u (12 jobs; BIST variant beside it on 3)
 The M2.b marker is a notch inside one net's own Metal2: _26968_ (driven
 by _68658_) has a Via1 at x = 795.360 and a Metal2 segment at x = 795.355,
 so its wire steps by 5 nm beside the Via2 enclosure, and the kit's deck
-reads 0.21 um corner to corner across the step. The net is on no ECO
-round's list, so its wire comes from the flow's detailed route or from a
-later detailed route's repair of its neighbours; which one was not traced.
-The router reported 0 violations. It is not mended here: a scripted ECO
+reads 0.21 um corner to corner across the step. The same segments are in
+the flow's own final database (base 6_final.def), so the step comes from
+the flow's detailed route, which reported 0 violations; no ECO round's
+list names the net. It is not mended here: a scripted ECO
 stage that routes that net again, and a sign-off after it, have not run.
 
 The lock group is not applicable in a clone outside the project's own

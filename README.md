@@ -376,7 +376,7 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   mode times scan_en at every corner, and trial r16u passes it there.
 - The release 1.2 candidate's layout (trial r16u) misses DRC on one M2.b
   marker, a 5 nm step in net _26968_'s own Metal2 at (795.36, 1137.11),
-  which the router did not report (record r16). It needs a scripted ECO
+  which the flow's detailed route made and did not report (record r16). It needs a scripted ECO
   stage that routes the net again, and a sign-off after it; neither has
   run. No single `make signoff` of the candidate commit has run from a
   clean checkout.
