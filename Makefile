@@ -8,7 +8,7 @@ SIGNOFF_BIST_JOBS ?= 3
 SIGNOFF := signoff run signoff/ballina.toml
 
 
-.PHONY: all cases bench mutants early ci-checks ci-layout current-density current-density-fault clock-report clock-report-fault drc-every pads synth floorplan global-place place cts route gds \
+.PHONY: all cases bench mutants early ci-checks ci-layout current-density current-density-fault clock-report clock-report-fault drc-every metal-patch-fault pads synth floorplan global-place place cts route gds \
   check-floorplan image signoff signoff-full signoff-bist power-report views layer-rc-fit clean
 
 all: gds
@@ -48,6 +48,9 @@ early:
 	$(SIGNOFF) --early $(BALLINA_GLOBAL_PLACED) -j $(THREADS)
 
 image: flow-image
+
+# Show that the ECO's metal patch refuses bad patches (routed database)
+metal-patch-fault: flow-metal-patch-fault
 
 # Checks that CI runs on every landing
 # Mutants and the layout checks run side by side after the bench.
@@ -112,6 +115,7 @@ signoff: gds
 	$(MAKE) current-density current-density-fault
 	$(MAKE) power-report
 	$(MAKE) check-floorplan ODB=$(BALLINA_FINAL)
+	$(MAKE) metal-patch-fault
 	$(MAKE) scan-sim xcheck-sim bist-sim
 	$(MAKE) scan-sim-fault xcheck-sim-fault bist-sim-fault
 	$(MAKE) clock-report-fault

@@ -9,7 +9,7 @@ runs' sign-off and the feed probes of records r04 and r05, R25 and R26 from
 records r05 and r06, R27 to R29 from release 1.0's GDS under every deck of
 the kit, R30 from the ECO of run r13, R31 and R32 from run r14, R33
 from trial r15t, R34 to R37 from a reading of release 1.0's RTL and
-constraints against the specification, and R38 from trial r16u. Each row gives the failing case, its severity, the fix (or the reason for none) and the testbench run
+constraints against the specification, and R38 and R39 from trial r16u. Each row gives the failing case, its severity, the fix (or the reason for none) and the testbench run
 or flow run that covers it. Testbench runs are named by their plusarg
 (``test=workload`` and so on).
 
@@ -144,4 +144,9 @@ R38    high      The ECO's round 10h found no hold to repair     A routing round
                  and left before routing round 10's nets, which  earlier round's net waits for it (c4a85be)
                  kept their old wires: net17566 read 722.92
                  against 200 at Metal5 (trial r16u)
+R39    medium    The flow's detailed route ran net _26968_'s     The ECO adds a rectangle to the net's own       sign-off's drc group (run r18); the
+                 Metal2 5 nm beside its Via1 and Via2 at pin     Metal2 that fills the step (metal patch after   patch script refuses seven bad patches
+                 _68751_/A2, a step that the kit's deck reads    round 10h); routing the net again gave the      (``make metal-patch-fault``)
+                 as M2.b at (795.36, 1137.11), while the router  same step (probe p42)
+                 reported 0 violations (trial r16u)
 =====  ========  ==============================================  ==============================================  ==========================================
