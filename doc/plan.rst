@@ -614,8 +614,10 @@ as sign-off scales its corners:
    3 sit on paths that the functional mode times too, and cost r06 0.6 ns
    of functional setup. Edits only.
 5. Fast corner, functional mode: hold; then every net changed by any round
-   is routed once. Antennas are left to round 8.
-6. Slow corner, functional mode, on the extraction of round 5's routed
+   is routed once, and antennas are repaired with 10% of margin under the
+   kit's limits, so that the slow rounds after it see the diodes.
+6. Reports of the slow corner on round 5's result, in both modes.
+7. Slow corner, functional mode, on the extraction of round 5's routed
    layout: clock-pin slew, slew, capacitance with 15% of margin, and setup
    with the same margin as round 1, hold left alone. Edits only. The nets that rounds 1 to 5 changed were estimated
    from placement while they were repaired, and came out longer once
@@ -624,22 +626,48 @@ as sign-off scales its corners:
    nets' extracted wire capacitance was 2.4 times their estimate in sum,
    against 1.2 times on a sample of other nets. In r08 the ECO's report
    read -1.46 ns after round 5's route, and sign-off found +0.261 ns after
-   this pass's route. The capacitance margin is for round 8's antenna
+   this pass's route. The capacitance margin is for round 9's antenna
    diodes and their wires, which come after the last slow repair: in r08
    they took net21118 (driven by ``fanout21119``, an ``sg13g2_buf_1``)
    from the 280.6 fF that this round read to 332.1 fF at sign-off's slow
    corner, against 300 (13 diodes, 14.5 fF of pins and 36 fF of wire). On
    r08's databases (trial r08_eco7) the round with the margin buffers that
    net.
-7. Fast corner, shift mode: hold. Edits only. r08's second pass had no
+8. Fast corner, shift mode: hold. Edits only. r08's second pass had no
    such round and missed shift and capture hold at fast by 0.159 ns on the
    adc_data inputs (record r08). The first pass's round 3 had read +0.100
-   ns there after its repair; the second pass's round 6 read -0.17 ns on
+   ns there after its repair; the second pass's round 7 read -0.17 ns on
    adc_data[3] again from round 5's routed extraction (trial r08_eco7),
    close to sign-off's -0.159 ns. In that trial this round read +0.101 ns
    after 22 hold buffers; r09 is its first full build.
-8. Fast corner, functional mode: hold; then the nets of rounds 6 and 7 are
+9. Fast corner, functional mode: hold; then the nets of rounds 7 and 8 are
    routed, and antennas are repaired on every net.
+10. Slow corner, functional mode, on the extraction of round 9's routed
+    layout: mends only, that is slew and capacitance with 15% of margin
+    and the slow stages of paths within the setup margin, hold delay
+    cells left alone. Edits only. Round 7's ``repair_design`` nets are
+    first routed in round 9: in r14 one of them read 325.1 fF against 300
+    at sign-off.
+
+Three more steps follow round 10, named as ``flow/Makefile.inc`` names
+them:
+
+- Round 10h, fast corner, functional mode: hold; then round 10's nets are
+  routed and antennas repaired at the kit's limits. Round 10's buffers
+  speed up the nets that they mend, and in trial r15t, with no hold round
+  after round 10, one of them left a model SRAM input 0.076 ns short of
+  hold at sign-off's fast corner. A routing round with no change of its
+  own still routes the earlier rounds' nets (*Ballina-MPC design review*,
+  R38).
+- Round 10p, metal patches (``flow/metal_patch.py``): rectangles added to
+  a net's own routed wire where the flow's detailed route left a shape
+  that the kit's DRC deck refuses and the router does not check. Trial
+  r16u's net ``_26968_`` had its Metal2 5 nm beside its vias at one pin,
+  which the deck read as M2.b; routing the net again gave the same step
+  (probe p42). The script refuses a patch that overlaps none of the net's
+  own shapes, reaches past them, or comes within the layer's spacing of
+  another net or of a cell with shapes on that layer.
+- Round 11: reports of the slow corner on that result, in both modes.
 
 Every hold repair keeps a 0.1 ns margin: with 0.05 ns, run r05_eco2 found
 -0.019 ns at sign-off's fast corner where the ECO had seen none. Each round
@@ -664,25 +692,25 @@ is missed: ``repair_design`` buffers a net along the straight line between
 its pins, while a routed net that meets a macro goes round it. In r07h it
 left 95 of 103 slew misses on the routed extraction, among them nets from
 the channel above trace SRAMs T0 and T1 to the channel below T2 and T3,
-0.3 pF of wire round the pair on an ``sg13g2_a22oi_1``. In round 6 the
+0.3 pF of wire round the pair on an ``sg13g2_a22oi_1``. In round 7 the
 mend also takes every pin within the 15% capacitance margin, on the
 extraction read again after ``repair_design``: in r10 that round's
 ``repair_design`` counted 26 nets within the margin and buffered one, and
 left ``u_core.u_host_bridge.model_low_word[14]``'s Q at 295.5 fF, 500 um
-of wire round the model SRAMs; the wires that round 8 routed beside it
+of wire round the model SRAMs; the wires that round 9 routed beside it
 added 8.4 fF, and sign-off read 303.9 fF against 300. Rerun on r10's
 input, the mend added 26 buffers (trial r10_eco7); r11, the first full
 build with it, has no capacitance miss. Register clock
 pins whose slew at the slow corner exceeds 0.15 ns get an ``sg13g2_buf_8``
 at the centre of those pins on their leaf net, which then drives only
-them (rounds 1 and 6). Sign-off holds clock-pin slew to 150 ps at the
+them (rounds 1 and 7). Sign-off holds clock-pin slew to 150 ps at the
 typical corner, and the slow corner's slews were 1.23 times the typical
 ones on r08's slowest leaves. In r08 the leaf
 ``clknet_2_0_0_u_core.u_sample_store.g_fill[6].u_v2_gate.gated_clk``, an
 ``sg13g2_buf_16`` in the channel between T0 and T1, reached four flops
 over 186 fF of routed wire, and two of them saw 177 ps at typical (218 ps
 at slow); no other of the 7,225 clock pins saw over 139 ps at typical. In
-trial r08_eco7 round 6 buffered two leaves, with six pins over the limit
+trial r08_eco7 round 7 buffered two leaves, with six pins over the limit
 at slow. The result is the fill stage of
 the flow variant ``eco``, whose final report, netlist and GDS the flow then
 writes; sign-off judges that variant.
