@@ -440,3 +440,13 @@ Notes on the rows:
   round 10h had left round 10's nets unrouted (R38). Its flow's final
   database and its ECO databases through round 10 have the SHA-256 of
   r16u's.
+- r17 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+  88cb2f7, whose round 10h also routed net _26968_ again; it was stopped
+  by hand in the flow's own stages once probe p42 showed that the route
+  repeats the step. 88cb2f7 was reverted (1f3bb6d).
+- Probe p42 ran round 10h on r16u's inputs with _26968_ routed again, and
+  the flow's report and GDS: the net's Metal2 jog of 5 nm came back, and a
+  clipped run of the kit's deck read the same M2.b marker. Probe p43 ran
+  the metal patch of 9c448f7 on r16u's round-10h database, then the report
+  and GDS: the clipped run reads no marker inside the window
+  (runs/p42_metal_patch.txt).
