@@ -210,6 +210,9 @@ Frame complete during an update             Held, the update follows,
 Frame complete during a stream only         Held, the update follows, no flag
 Update ends while the frame ready at its    The update's frame is discarded,
 start is unsent                             the ready frame is sent
+sync edge counted in HALF_INDEX one cycle   The ready frame is sent, the
+before STATUS update busy falls, or later,  update's frame is discarded
+with a frame ready at the update's start
 Frame complete with the engine stopped      Dropped, no update follows
 Safe frame during an update                 The update's frame is discarded
 sync with no ready frame                    Nothing sent, LATE_COUNT

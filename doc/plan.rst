@@ -349,15 +349,23 @@ sender:
 * otherwise sends nothing and counts the event in ``LATE_COUNT``.
 
 A sync edge that arrives during a stream, such as a trip's safe frame, is
-acted on when the stream ends.
+acted on when the stream ends. Otherwise the sender chooses one core cycle
+after ``HALF_INDEX`` counts the edge.
 
 The modulator applies a frame at the half-cycle boundary after it has been
 received, so every module changes command at the same boundary. A safe
 frame discards the ready frame and the update in progress, or one that
 starts in the cycle of the safe frame's choice. An update that starts while
 a frame is ready never replaces that frame: its own frame is discarded if
-that frame is still unsent when the update ends. A discarded update runs to
-its end, but its frame never becomes ready. A frame stream takes 32 beats (about 64 core
+that frame is still unsent when the update ends. A sync edge whose choice
+falls in the update's last cycle counts as sending the ready frame. An
+update ends in the cycle in which its last command is queued, and
+``STATUS`` bit 0 (update busy) reads 0 from the next cycle. So, with no stream
+running, the update's frame
+is kept when ``HALF_INDEX`` counts the edge two or more cycles before
+update busy falls, and discarded when it counts the edge one cycle before
+or later. A discarded update runs to its end, but its frame never becomes
+ready. A frame stream takes 32 beats (about 64 core
 cycles).
 
 When the trip latch sets, the sender abandons any command in flight at the
