@@ -663,6 +663,13 @@ def case_streams():
     # A safe frame in mid-update, then an update from the safe command
     case.extra = case.add_frame(random_frame(rng, bins))
     case.extra2 = DISCARD_SYNC_CYCLE
+
+    # The discarded update runs to its end and writes the trace. The safe
+    # frame in its middle sets the previous commands, so a module set up after
+    # that takes the safe command as prev[m]. Both records go last, so the
+    # records after them keep their numbers.
+    discarded = [case.add_update(case.extra, ready), case.add_update(case.extra, [(511, 511, 511)] * model.MODULES)]
+    del case.updates[-2:]
     restart = case.add_update(case.add_frame(random_frame(rng, bins)), [(511, 511, 511)] * model.MODULES)
 
     # An update that starts with a frame ready, which streams in its middle
@@ -703,6 +710,8 @@ def case_streams():
         result["frame"] += len(case.frames)
         case.updates.append(result)
     case.frames.extend(stream_case.frames)
+    assert all(result["infeasible"] == 0 for result in discarded)
+    case.updates.extend(discarded)
     case.restart_sync = RESTART_SYNC_CYCLE
     return case
 

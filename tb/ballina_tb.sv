@@ -2349,6 +2349,9 @@ module ballina_tb;
     int f;
     int restart_cycles;
     real restart_sync;
+    int discarded;
+    int switched;
+    logic [63:0] predicted;
     watchdog_ns = 1.5e6;
     sustained = 12;
     held = sustained + 4;
@@ -2477,6 +2480,42 @@ module ballina_tb;
     finish_schedule();
     expect_last_commands(case_a + 1);
     expect_reg(REG_UPDATE_COUNT, case_a + 3, 32'hFFFF, "UPDATE_COUNT at the end");
+
+    // Trace of the update that the safe frame discarded
+    // A discarded update runs to its end, so bank A holds its words in the
+    // slot after record 11's. The safe frame streams in mid-update and sets
+    // each module's previous command as it goes, so a module set up after
+    // that takes SAFE_CMD as prev[m]. Its words then match the last record
+    // (windows on SAFE_CMD), and those of every module before it match the
+    // one before (windows on record 11). HALF_INDEX in the measured words is
+    // left out, since neither document says whether a word takes it at the
+    // update's start or at its write.
+    discarded = n_records - 2;
+    record_slot[discarded] = sustained;
+    record_slot[discarded + 1] = sustained;
+    switched = -1;
+    note($sformatf("trace of the discarded update in slot %0d, records %0d and %0d", sustained, discarded,
+                   discarded + 1));
+    for (int m = 0; m < MODULES; m++) begin
+      reg_read(trace_address(0, 1, sustained, m, 0), data);
+      predicted[31:0] = data;
+      reg_read(trace_address(0, 1, sustained, m, 1), data);
+      predicted[63:32] = data;
+      if (predicted !== trace_predicted(discarded, m) && predicted !== trace_predicted(discarded + 1, m)) begin
+        fail($sformatf("trace of the discarded update, module %0d: predicted word %h, expected %h or %h",
+                       m, predicted, trace_predicted(discarded, m), trace_predicted(discarded + 1, m)));
+      end else if (switched >= 0 && predicted !== trace_predicted(discarded + 1, m)) begin
+        fail($sformatf("trace of the discarded update, module %0d: windows on record 11 after module %0d's on SAFE_CMD",
+                       m, switched));
+      end else if (switched < 0 && predicted !== trace_predicted(discarded, m)) begin
+        switched = m;
+      end
+      check_trace_word(0, discarded, m, 0, 0);
+      expect_reg(trace_address(0, 0, sustained, m, 1), {16'b0, trace_measured(discarded, m)[47:32]}, 32'h0000_FFFF,
+                 $sformatf("trace bank A measured current of the discarded update, module %0d", m));
+    end
+    note($sformatf("trace of the discarded update: windows on SAFE_CMD from module %0d",
+                   switched < 0 ? MODULES : switched));
   endtask
 
   // Watchdog
