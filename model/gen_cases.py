@@ -566,6 +566,24 @@ def case_sync():
     u4 = case.add_update(frames[4], u2["commands"], ready=u3["commands"])
     case.add_update(frames[5], u3["commands"])
     assert u4["commands"] != u3["commands"]
+
+    # Sync edges in the cycles around the end of an update that started with
+    # a frame ready. Each part starts from a safe frame. Record 6 stays ready
+    # through the probes of the update's end (record 7, one frame sent again
+    # and again, each dropped). Records 8 to 15 are four pairs of a ready
+    # update and the update whose end the sync edge meets.
+    safe_frame = [safe] * model.MODULES
+    later = [case.add_frame(random_frame(rng, bins)) for _ in range(10)]
+    probe_ready = case.add_update(later[0], safe_frame)
+    case.add_update(later[1], safe_frame, ready=probe_ready["commands"])
+    for index in range(2, 10, 2):
+        ready = case.add_update(later[index], safe_frame)
+        result = case.add_update(later[index + 1], safe_frame, ready=ready["commands"])
+        assert result["commands"][0] != ready["commands"][0]
+        assert result["commands"][15] != ready["commands"][15]
+
+    # Whether a sync edge in the update's last cycle leaves its frame to the next edge
+    case.extra = int(model.frame_kept(True, False, False))
     assert all(result["infeasible"] == 0 for result in case.updates)
     return case
 

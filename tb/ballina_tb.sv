@@ -2041,14 +2041,323 @@ module ballina_tb;
     print_update_figure();
   endtask
 
-  // Run 9: sync edges, a late update, a held frame and a missing sync
+  // Core and link clock edges, for placements to the cycle
+  // Edges are numbered from the first clk rise. The runs that use them keep
+  // one clk period throughout.
+  int clk_rises = 0;
+  real clk_first_rise = 0.0;
+  real clk_last_rise = 0.0;
+  real adc_last_rise = 0.0;
+
+  always @(posedge clk) begin
+    if (clk_rises == 0) clk_first_rise = $realtime;
+    clk_last_rise = $realtime;
+    clk_rises++;
+  end
+
+  always @(posedge adc_clk) adc_last_rise = $realtime;
+
+  function automatic real clk_measured_period();
+    return (clk_last_rise - clk_first_rise) / (clk_rises - 1);
+  endfunction
+
+  function automatic int clk_edge_at(input real when_ns);
+    return int'($floor((when_ns - clk_first_rise) / clk_measured_period() + 1.0e-6));
+  endfunction
+
+  function automatic real clk_edge_time(input int edge_number);
+    return clk_first_rise + edge_number * clk_measured_period();
+  endfunction
+
+  // Send a record's frame with its last word sampled 0.4 core periods after a clk edge
+  // That link edge and the next three then lie about 0.1 periods or more
+  // from every clk edge, so the frame completes the same number of cycles
+  // after it in every such send.
+  localparam real LINK_PHASE = 0.4;
+  localparam real LINK_PHASE_TOLERANCE = 0.1;
+
+  task automatic send_record_phased(input int record, input real earliest_ns, output int last_edge);
+    real period;
+    real start;
+    real last_word;
+    real phase;
+    real distance;
+    bit found;
+    period = clk_measured_period();
+    start = adc_last_rise + 2.0 * ADC_HALF_NS * $ceil((earliest_ns - adc_last_rise) / (2.0 * ADC_HALF_NS));
+    found = 1'b0;
+    for (int k = 0; k < 40 && !found; k++) begin
+      last_word = start + 48.0 * 2.0 * ADC_HALF_NS;
+      phase = (last_word - clk_first_rise) / period;
+      phase = phase - $floor(phase) - LINK_PHASE;
+      distance = phase < 0.0 ? -phase : phase;
+      if (distance > 0.5) distance = 1.0 - distance;
+      if (distance <= LINK_PHASE_TOLERANCE) found = 1'b1;
+      else start += 2.0 * ADC_HALF_NS;
+    end
+    if (!found) fail($sformatf("no link edge in phase with clk for record %0d", record));
+    wait_until(start - ADC_HALF_NS);
+    send_record(record, -1);
+    if (adc_last_word_time < last_word - 0.01 || adc_last_word_time > last_word + 0.01) begin
+      fail($sformatf("record %0d: last word sampled at %0.3f ns, planned at %0.3f ns", record, adc_last_word_time,
+                     last_word));
+    end
+    last_edge = clk_edge_at(adc_last_word_time);
+  endtask
+
+  // Placement of a sync edge against the end of an update
+  // A read's 16th SPI clock edge comes 775 ns after spi_cs_n falls. Every
+  // probe puts it, and the sync pin's rise, 2 ns after a clk edge, so one
+  // fixed delay of the read's hand-off into the core is common to both
+  // probes and drops out of the placement.
+  localparam real SPI_EDGE16_NS = 31.0 * SPI_HALF_NS;
+  localparam int PROBE_HALF_INDEX = 0;
+  localparam int PROBE_UPDATE_END = 1;
+  localparam int END_PROBE_RECORD = 7;
+  int half_index_cycles;
+  int end_cycles;
+  int end_probe_length;
+  int end_probe_wait;
+  bit end_cycle_keeps;
+
+  // Read HALF_INDEX with its 16th edge the given cycles after the sync pin rises
+  task automatic probe_half_index(input int cycles, output bit seen);
+    logic [31:0] data;
+    int pulses;
+    int edge_number;
+    pulses = sync_pulses;
+    edge_number = clk_edge_at($realtime + 1500.0);
+    fork
+      begin
+        wait_until(clk_edge_time(edge_number) + 2.0);
+        sync_pulse();
+      end
+      begin
+        wait_until(clk_edge_time(edge_number + cycles) + 2.0 - SPI_EDGE16_NS);
+        reg_read(REG_HALF_INDEX, data);
+      end
+    join
+    seen = data[15:0] == 16'(pulses + 1);
+    if (!seen && data[15:0] != 16'(pulses)) begin
+      fail($sformatf("HALF_INDEX read %0d around a sync edge, expected %0d or %0d", data[15:0], pulses, pulses + 1));
+    end
+    wait_until(last_sync_rise + stream_window_ns);
+  endtask
+
+  // Read STATUS with its 16th edge the given cycles after the link edge that samples the last word
+  // Each probe sends the same frame while record 6 stays ready, so every
+  // probe update is dropped at its end and has the same length.
+  task automatic probe_update_end(input int cycles, output bit seen);
+    logic [31:0] data;
+    int last_edge;
+    send_record_phased(END_PROBE_RECORD, $realtime + 200.0, last_edge);
+    wait_until(clk_edge_time(last_edge + cycles) + 2.0 - SPI_EDGE16_NS);
+    reg_read(REG_STATUS, data);
+    seen = !data[0];
+    wait_until(clk_edge_time(last_edge + end_probe_wait));
+    reg_read(REG_UPDATE_LAST, data);
+    if (end_probe_length < 0) end_probe_length = int'(data[15:0]);
+    if (int'(data[15:0]) != end_probe_length) begin
+      fail($sformatf("probe update took %0d cycles, the first one %0d", data[15:0], end_probe_length));
+    end
+  endtask
+
+  task automatic probe(input int kind, input int cycles, output bit seen);
+    if (kind == PROBE_HALF_INDEX) probe_half_index(cycles, seen);
+    else probe_update_end(cycles, seen);
+  endtask
+
+  // Find the first offset from low to high at which a probe sees its event
+  task automatic first_seen(input int kind, input int low, input int high, output int first);
+    bit seen;
+    int middle;
+    first = high;
+    probe(kind, low, seen);
+    if (seen) begin
+      fail($sformatf("probe %0d sees its event already at %0d cycles", kind, low));
+      return;
+    end
+    probe(kind, high, seen);
+    if (!seen) begin
+      fail($sformatf("probe %0d does not see its event at %0d cycles", kind, high));
+      return;
+    end
+    while (high - low > 1) begin
+      middle = (low + high) >>> 1;
+      probe(kind, middle, seen);
+      if (seen) high = middle;
+      else low = middle;
+    end
+    first = high;
+  endtask
+
+  // Stop the engine for a safe frame and start it again
+  // The safe frame sets every previous command to SAFE_CMD and drops any
+  // ready frame, so the part that follows does not depend on the one before.
+  task automatic restart_from_safe_frame(input string where);
+    real sync_ns;
+    int f;
+    reg_write(REG_CTRL, CTRL_TABLES_VALID);
+    #(200.0);
+    sync_ns = $realtime;
+    sync_pulse();
+    wait_until(sync_ns + stream_window_ns);
+    f = frame_after(sync_ns, sync_latency_ns);
+    if (f < 0) begin
+      fail($sformatf("%s: no safe frame with the engine stopped", where));
+    end else if (rx_beats[f] != 2 * MODULES) begin
+      fail($sformatf("%s: safe frame has %0d beats", where, rx_beats[f]));
+    end else begin
+      check_safe_frame(f, where);
+    end
+    reg_write(REG_CTRL, CTRL_TABLES_VALID | CTRL_RUN);
+  endtask
+
+  // Sync edge a given number of cycles from the end of an update that started with a frame ready
+  // At offset 0 HALF_INDEX counts the edge in the cycle in which STATUS.update
+  // busy falls. Before the end, the edge sends the ready frame, so the
+  // update's frame becomes ready at its end and the next edge sends it.
+  // After the end, the ready frame is still unsent when the update ends, so
+  // the update's frame is dropped and the next edge finds nothing. At offset
+  // 0 the reference model counts the edge's choice of the ready frame as
+  // sending it.
+  task automatic sync_at_update_end(input int offset, input int ready_record, input int record);
+    logic [31:0] data;
+    int ready_edge;
+    int last_edge;
+    int sync_edge;
+    int f;
+    int late_before;
+    int updates_before;
+    real earliest;
+    real sync_ns;
+    real next_ns;
+    bit kept;
+    int sent;
+    string where;
+    where = $sformatf("sync edge %0d cycles from the end of record %0d", offset, record);
+    kept = offset < 0 || (offset == 0 && end_cycle_keeps);
+    sent = kept ? record : ready_record;
+    restart_from_safe_frame(where);
+    reg_write(REG_FLAGS, 32'h1FF);
+    reg_read(REG_LATE_COUNT, data);
+    late_before = int'(data[15:0]);
+    reg_read(REG_UPDATE_COUNT, data);
+    updates_before = int'(data[15:0]);
+
+    // Ready update, then the update whose end the edge meets
+    send_record_phased(ready_record, $realtime + 200.0, ready_edge);
+    earliest = clk_edge_time(ready_edge + end_cycles + 40) - 48.0 * 2.0 * ADC_HALF_NS;
+    send_record_phased(record, earliest, last_edge);
+
+    // Sync edge against the update's end
+    sync_edge = last_edge + end_cycles - half_index_cycles + offset;
+    wait_until(clk_edge_time(sync_edge) + 2.0);
+    if (clk_last_rise < clk_edge_time(sync_edge) - 0.01 || clk_last_rise > clk_edge_time(sync_edge) + 0.01) begin
+      fail($sformatf("%s: clk rose at %0.3f ns, expected %0.3f ns", where, clk_last_rise, clk_edge_time(sync_edge)));
+    end
+    sync_ns = $realtime;
+    note($sformatf("%s: sync pin up %0d cycles after the last word's link edge", where, sync_edge - last_edge));
+    sync_pulse();
+    wait_until(sync_ns + stream_window_ns);
+    f = frame_after(sync_ns, sync_latency_ns);
+    if (f < 0) begin
+      fail($sformatf("%s: no frame, expected ready record %0d", where, ready_record));
+    end else if (rx_beats[f] != 2 * MODULES) begin
+      fail($sformatf("%s: frame has %0d beats", where, rx_beats[f]));
+    end else begin
+      check_record_frame(f, ready_record, where);
+      note($sformatf("%s: ready record %0d sent", where, ready_record));
+    end
+
+    // The next sync edge sends the update's frame only if it became ready
+    wait_until(sync_ns + 2000.0);
+    next_ns = $realtime;
+    sync_pulse();
+    wait_until(next_ns + stream_window_ns);
+    f = frame_after(next_ns, sync_latency_ns);
+    if (kept) begin
+      if (f < 0) begin
+        fail($sformatf("%s: nothing sent at the next sync edge, expected record %0d", where, record));
+      end else if (rx_beats[f] != 2 * MODULES) begin
+        fail($sformatf("%s: frame at the next sync edge has %0d beats", where, rx_beats[f]));
+      end else begin
+        check_record_frame(f, record, {where, ", next sync edge"});
+        note($sformatf("%s: record %0d sent at the next sync edge", where, record));
+      end
+    end else begin
+      if (f >= 0) begin
+        fail($sformatf("%s: a frame was sent at the next sync edge, module 0 %s, record %0d was to be dropped", where,
+                       command_text(rx_command[f][0]), record));
+      end else if (frames_between(next_ns, $realtime) != 0) begin
+        fail($sformatf("%s: a frame was sent at the next sync edge, record %0d was to be dropped", where, record));
+      end else begin
+        note($sformatf("%s: record %0d dropped, nothing sent at the next sync edge", where, record));
+      end
+    end
+
+    // Counters, flags and last commands
+    expect_reg(REG_LATE_COUNT, late_before + (kept ? 0 : 1), 32'hFFFF, {"LATE_COUNT after the ", where});
+    expect_reg(REG_HALF_INDEX, sync_pulses, 32'hFFFF, {"HALF_INDEX after the ", where});
+    expect_reg(REG_UPDATE_COUNT, updates_before + 2, 32'hFFFF, {"UPDATE_COUNT after the ", where});
+    expect_reg(REG_FLAGS, kept ? 0 : FLAG_LATE, 32'h1FF, {"FLAGS after the ", where});
+    expect_alert(!kept, {"after the ", where});
+    expect_reg(REG_LAST_CMD, {5'b0, record_command(sent, 0)}, 32'h07FF_FFFF,
+               {"LAST_CMD of module 0 after the ", where});
+    expect_reg(REG_LAST_CMD + 15, {5'b0, record_command(sent, 15)}, 32'h07FF_FFFF,
+               {"LAST_CMD of module 15 after the ", where});
+    reg_read(REG_UPDATE_LAST, data);
+    if (int'(data[15:0]) != end_probe_length) begin
+      fail($sformatf("%s: the update took %0d cycles, the probes %0d, so the placement does not hold", where,
+                     data[15:0], end_probe_length));
+    end
+  endtask
+
+  // Sync edges in the cycles around the end of an update that started with a frame ready
+  // The probes place each edge against the update's end: HALF_INDEX probes
+  // find the delay from the sync pin to the read that first sees the edge
+  // counted, and STATUS probes the delay from the link edge of the last word
+  // to the read that first sees the update ended.
+  task automatic sync_edges_at_update_end();
+    logic [31:0] data;
+    int reference_edge;
+    int reference_length;
+    note("sync edges at the end of an update: probes of the sync edge");
+    end_cycle_keeps = cases[15][0];
+    first_seen(PROBE_HALF_INDEX, -16, 16, half_index_cycles);
+    note($sformatf("HALF_INDEX first read as counted %0d cycles after the sync pin rises", half_index_cycles));
+
+    // Ready update, whose frame stays ready through the probes of the end
+    restart_from_safe_frame("probes of the update's end");
+    send_record_phased(6, $realtime + 200.0, reference_edge);
+    wait_until(clk_edge_time(reference_edge + UPDATE_LIMIT + 100));
+    reg_read(REG_UPDATE_LAST, data);
+    reference_length = int'(data[15:0]);
+    if (reference_length < 100 || reference_length >= UPDATE_LIMIT) begin
+      fail($sformatf("UPDATE_LAST is %0d cycles for the ready update", reference_length));
+      return;
+    end
+    end_probe_length = -1;
+    end_probe_wait = reference_length + 60;
+    first_seen(PROBE_UPDATE_END, reference_length - 16, reference_length + 16, end_cycles);
+    note($sformatf("STATUS.update busy first read as 0 %0d cycles after the last word's link edge (UPDATE_LAST %0d)",
+                   end_cycles, end_probe_length));
+    note($sformatf("sync pin for the end cycle: %0d cycles after the last word's link edge",
+                   end_cycles - half_index_cycles));
+
+    // Two cycles before, one before, in and one after the end
+    for (int k = 0; k < 4; k++) sync_at_update_end(k - 2, 8 + 2 * k, 9 + 2 * k);
+  endtask
+
+  // Run 9: sync edges, a late update, a held frame, a missing sync and sync
+  // edges around an update's end
   task automatic run_sync();
     logic [31:0] data;
     int latency_alone;
     int latency_held;
     int expected_held;
     real held_lead_ns;
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 1.5e6;
     load_case();
     bring_up(200.0);
     write_case();
@@ -2139,6 +2448,7 @@ module ballina_tb;
       check_trace_word(0, 4, m, 0, 1);
       check_trace_word(0, 4, m, 1, 0);
     end
+    sync_edges_at_update_end();
   endtask
 
   // Run 10: ping-pong trace, freezes, overflow and release
