@@ -2114,6 +2114,13 @@ module ballina_tb;
   localparam int PROBE_HALF_INDEX = 0;
   localparam int PROBE_UPDATE_END = 1;
   localparam int END_PROBE_RECORD = 7;
+
+  // Cycles from the port events to the sender's choice and the update's end
+  // The specification gives neither delay yet, so the bench takes the values
+  // seen on the RTL. The sender chooses one cycle after HALF_INDEX counts
+  // the edge, and STATUS.update busy falls one cycle after the end cycle.
+  localparam int CHOICE_AFTER_COUNT = 1;
+  localparam int BUSY_FALL_AFTER_END = 1;
   int half_index_cycles;
   int end_cycles;
   int end_probe_length;
@@ -2215,12 +2222,12 @@ module ballina_tb;
 
   // Sync edge a given number of cycles from the end of an update that started with a frame ready
   // At offset 0 HALF_INDEX counts the edge in the cycle in which STATUS.update
-  // busy falls. Before the end, the edge sends the ready frame, so the
-  // update's frame becomes ready at its end and the next edge sends it.
-  // After the end, the ready frame is still unsent when the update ends, so
-  // the update's frame is dropped and the next edge finds nothing. At offset
-  // 0 the reference model counts the edge's choice of the ready frame as
-  // sending it.
+  // busy falls, so the sender chooses two cycles after the end cycle. A
+  // choice before the end sends the ready frame, so the update's frame
+  // becomes ready at its end and the next edge sends it. After the end, the
+  // ready frame is still unsent when the update ends, so the update's frame
+  // is dropped and the next edge finds nothing. The reference model counts a
+  // choice of the ready frame in the end cycle as sending it.
   task automatic sync_at_update_end(input int offset, input int ready_record, input int record);
     logic [31:0] data;
     int ready_edge;
@@ -2232,12 +2239,17 @@ module ballina_tb;
     real earliest;
     real sync_ns;
     real next_ns;
+    int choice;
     bit kept;
     int sent;
     string where;
+    string outcome;
     where = $sformatf("sync edge %0d cycles from the end of record %0d", offset, record);
-    kept = offset < 0 || (offset == 0 && end_cycle_keeps);
+    choice = offset + CHOICE_AFTER_COUNT + BUSY_FALL_AFTER_END;
+    kept = choice < 0 || (choice == 0 && end_cycle_keeps);
     sent = kept ? record : ready_record;
+    outcome = "frame dropped";
+    if (kept) outcome = "frame kept";
     restart_from_safe_frame(where);
     reg_write(REG_FLAGS, 32'h1FF);
     reg_read(REG_LATE_COUNT, data);
@@ -2257,7 +2269,8 @@ module ballina_tb;
       fail($sformatf("%s: clk rose at %0.3f ns, expected %0.3f ns", where, clk_last_rise, clk_edge_time(sync_edge)));
     end
     sync_ns = $realtime;
-    note($sformatf("%s: sync pin up %0d cycles after the last word's link edge", where, sync_edge - last_edge));
+    note($sformatf("%s: sync pin up %0d cycles after the last word's link edge, choice %0d cycles after the end cycle, %s",
+                   where, sync_edge - last_edge, choice, outcome));
     sync_pulse();
     wait_until(sync_ns + stream_window_ns);
     f = frame_after(sync_ns, sync_latency_ns);
@@ -2342,10 +2355,10 @@ module ballina_tb;
     first_seen(PROBE_UPDATE_END, reference_length - 16, reference_length + 16, end_cycles);
     note($sformatf("STATUS.update busy first read as 0 %0d cycles after the last word's link edge (UPDATE_LAST %0d)",
                    end_cycles, end_probe_length));
-    note($sformatf("sync pin for the end cycle: %0d cycles after the last word's link edge",
+    note($sformatf("sync pin counted as busy falls: %0d cycles after the last word's link edge",
                    end_cycles - half_index_cycles));
 
-    // Two cycles before, one before, in and one after the end
+    // Choices in the end cycle and one, two and three cycles after it
     for (int k = 0; k < 4; k++) sync_at_update_end(k - 2, 8 + 2 * k, 9 + 2 * k);
   endtask
 
