@@ -2116,9 +2116,9 @@ module ballina_tb;
   localparam int END_PROBE_RECORD = 7;
 
   // Cycles from the port events to the sender's choice and the update's end
-  // The specification gives neither delay yet, so the bench takes the values
-  // seen on the RTL. The sender chooses one cycle after HALF_INDEX counts
-  // the edge, and STATUS.update busy falls one cycle after the end cycle.
+  // The specification's Command sender section gives both: the sender
+  // chooses one cycle after HALF_INDEX counts the edge, and STATUS.update
+  // busy falls one cycle after the update's last cycle.
   localparam int CHOICE_AFTER_COUNT = 1;
   localparam int BUSY_FALL_AFTER_END = 1;
   int half_index_cycles;
