@@ -450,3 +450,16 @@ Notes on the rows:
   the metal patch of 9c448f7 on r16u's round-10h database, then the report
   and GDS: the clipped run reads no marker inside the window
   (runs/p42_metal_patch.txt).
+- r18 is ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in a fresh clone
+  of 9c448f7 with an empty build folder and an empty HOME, 16:22:09 to
+  19:46:54 UTC (3:24:45), make's exit status 0: SIGNOFF OPEN, 27 groups
+  passed, routing open on its 'tool:' row alone. Setup +0.447 ns at func
+  slow, hold +0.094 ns at fast, DRC 0 counted. Its flow's final database
+  is r16u's; its GDS has the SHA-256 of probe p43's (6686abd1b256...).
+  Release 1.2 (record r18).
+- Probe p44 ran ``make drc-every``'s command on p43's GDS, which is r18's
+  byte for byte, beside r18 (3:12:29, 4 jobs): drc PASS, every part 0 but
+  the 906 Pad.fR that sign-off does not count (runs/r18_drc_every.txt).
+- Probe p45 ran the kit's stricter antenna deck on the same GDS (39:05):
+  20 markers on two macro input gates, at 219.5 and 208.9, none over 220
+  (runs/p45_antenna_strict.txt).

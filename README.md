@@ -9,17 +9,26 @@ for each module to the modulator. It is built in IHP SG13G2 at 120 MHz with a
 76-pad ring, an L-shaped core and seven SRAM macros, from SystemVerilog
 through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip, trial r16u (written by make image STYLE=routed)](runs/routed.png)
+![Routed chip, run r18 (written by make image STYLE=routed)](runs/routed.png)
 
 The specification (Ballina-MPC specification), the ports, registers and
 protocols (Ballina-MPC interface) and the review table (Ballina-MPC design
 review) are in doc/, with the pad list (Ballina-MPC pad list) and the integration notes (Ballina-MPC integration notes). Run records are in runs/.
 
-## Release 1.2 (not made)
+## Release 1.2
 
-Release 1.2 is to mend four faults of release 1.0 (*Ballina-MPC design
-review*, R34 to R37), as a new run from a new RTL freeze (RTL freeze,
-below), not as an ECO on a frozen database:
+Release 1.2 is commit 9c448f7. Its figures come from run r18, one
+`make signoff SIGNOFF_ARGS=--record THREADS=8` in a fresh clone of that
+commit with an empty build folder and an empty HOME (record r18,
+3:24:45). **The design is not signed off: the verdict is SIGNOFF OPEN,
+not SIGNOFF PASS**, on one 'tool:' row, routing:top_layer (Sign-off,
+below); 27 groups passed and none failed. The release goes on with that
+row open. The release run (`--release`) was not made on r18, since a
+release admits no open row.
+
+Release 1.2 mends four faults of release 1.0 (*Ballina-MPC design
+review*, R34 to R37). It is a new run from a new RTL freeze (RTL freeze,
+below), not an ECO on a frozen database:
 
 - An update's frame follows only the commands that its windows were
   judged against (*Ballina-MPC specification*, Update schedule and Command
@@ -35,43 +44,62 @@ below), not as an ECO on a frozen database:
   clk against the 40 ns scan clock, at every corner, and the ECO's
   shift-mode rounds repair its hold.
 
-The candidate is commit c4a85be. **It is not a release**: on its layout
-sign-off ends SIGNOFF FAIL on one DRC marker, and no single `make signoff`
-of c4a85be has run from a clean checkout. The layout is trial r16u's
-(record r16): `make gds` in a fresh clone of 1475119, then ECO round 10h
-onward again at c4a85be on its own round-10 database, since the earlier
-round 10h had left round 10's 16 nets with their old wires (R38; sign-off's
-antenna group read 722.92 against 200 on net17566). The commits after
-1475119 change the bench, the model, its cases, documents and round 10h
-only. Run r16, `make signoff` in a fresh clone of 2a1016d, repeated
-r16u's databases byte for byte through ECO round 10 and was stopped.
+The layout adds one metal patch to the flow's detailed route (R39): net
+_26968_ ran its Metal2 5 nm beside its vias at one pin, which the kit's
+deck reads as M2.b. Routing the net again gave the same step (probe p42),
+so the ECO adds a rectangle to the net's own Metal2 after round 10h
+(flow/metal_patch.py, with the list in flow/metal_patches.txt). The
+script refuses a patch that overlaps none of the net's shapes, reaches
+past them, or comes within the layer's spacing of another net or a cell
+with shapes on that layer, so a patch list made for another layout stops
+the flow instead of drawing metal; `make metal-patch-fault` shows seven
+such refusals. Release 1.0's layout had no metal patch, and its flow still
+builds at 6fb1c4b.
 
-Sign-off on r16u's layout (the `signoff` target's steps at c4a85be):
+Figures of r18 (the targets table below gives them against the targets):
 
-- SIGNOFF FAIL, 26 groups passed. drc failed on one M2.b marker (Metal2
-  space or notch, 0.21 um) at (795.36, 1137.11), a 5 nm step inside net
-  _26968_'s own Metal2 beside a Via2. routing is open on its 'tool:' row.
 - Setup +0.447 ns at func and bist slow, +0.911 ns at shift and capture
-  slow. Hold +0.278 ns slow, +0.169 ns typical, +0.094 ns fast. scan_en is
+  slow; hold +0.278 ns slow, +0.169 ns typical, +0.094 ns fast. scan_en is
   timed in the shift mode at every corner (87,754 timed endpoints, r12
   80,240).
+- DRC 0 counted (906 Pad.fR inside the bond pads' black boxes not
+  counted). Every deck with the kit's extra rules on the same GDS (probe
+  p44, runs/r18_drc_every.txt): 0 in every part but those 906, wells and
+  fill spacing included.
 - Electrical 37 of 37, antenna 1 of 1, LVS 26 of 26, power 88.26 mW, IR
-  0.317% at the peak workload's power, BIST workload 84.92 mW and 0.346%.
-  Current density 31.3% of the limit at 1.25 times the peak workload,
-  35.1% on the BIST workload.
-- Utilization 52.5% routed (946,324 um2 of cells), 52,809 placed cells.
-  Clock report at typical: every clock meets its target, clk insertion
-  2.362 ns, skew 0.595 ns. Update latency 816 cycles. Mutants 27 of 30.
-- GDS SHA-256 50f8a2364d535b741ac53ec7cbc8f9def615d976794ce6d9c60ae9f5c2532ca1.
-  `make drc-every`, the kit's stricter antenna deck, the release run and
-  `make views` have not run on it.
+  0.317% at the peak workload's power, BIST workload 84.92 mW and 0.346%;
+  current density 31.3% of the limit at 1.25 times the peak workload,
+  35.1% on the BIST workload (*Ballina-MPC power integrity*, from r18).
+- Utilization 52.5% routed, 52,809 placed cells. Every clock meets the
+  plan's targets at typical: clk insertion 2.362 ns, skew 0.595 ns.
+  Update latency 816 cycles. Mutants 27 of 30 (18 of 20 in control logic).
+- GDS SHA-256 6686abd1b2561b40e94f5f800628aa6d2478505cf08251486016956cedada9bc.
+  The kit's stricter antenna deck on it (probe p45,
+  runs/p45_antenna_strict.txt) marks two gates inside macros, u_cand[0]
+  at 219.5 and u_trace3 at 208.9 against 200, none over 220.
+
+The hand-off views were written from r18 by `make views` in r18's clone;
+MANIFEST.txt lists 30 files with their size and SHA-256 and names commit
+9c448f7 as modified, since `--record` had rewritten runs/signoff.csv,
+the file that main now holds. None is committed.
+
+The commits after 9c448f7 change documents, records, the bench and the
+model's cases only (record r18). They add two directed bench cases: the
+trace of an update that a safe frame discards, and sync edges placed two
+cycles before, one before, in and one after the cycle in which an
+update's busy bit falls. The second found that no document gave the
+sender's delays, which the specification's Command sender section now
+gives. The local run of `.ci/run` (empty HOME, clean clone) passed on
+f4f28db, with them.
 
 Release 1.1 was to be release 1.0's design with its GDS clean under every
-deck of the kit. It was not made. Its layout fixes are in the flow: the
-trace pair's seam of 3.54 um (9a11bb8, runs/r13_nwell_cause.txt), the
-tiled fill's filler space (0d51907, runs/r13_fill_probe.txt), the ECO's
-clock-wire mend (dfeba67) and round 10h (e1395c7); r16u's fill read back
-no pair under 0.42 um.
+deck of the kit. It was not made. Its layout fixes are in the flow, and
+release 1.2's GDS is clean under every deck, but for the 906 Pad.fR
+markers inside the bond pads that sign-off does not count: the trace
+pair's seam of
+3.54 um (9a11bb8, runs/r13_nwell_cause.txt), the tiled fill's filler
+space (0d51907, runs/r13_fill_probe.txt), the ECO's clock-wire mend
+(dfeba67) and round 10h (e1395c7).
 
 ## Release 1.0
 
@@ -89,62 +117,58 @@ since (Release 1.2, above).
 
 ## Targets and results
 
-This table is release 1.0's, at commit 6fb1c4b, not main's: release 1.2's
-candidate figures are in its section above. The figures are from run r12
-(record r12). Sign-off judged the ECO variant
-with every check but the kit's extra DRC rules, and wrote runs/signoff.csv
-from its figures, since the new peak workload changes the power figures
-that the record compares. r12's flow repeats r11's: every database from
-synthesis to the ECO's final one has the same SHA-256 in both runs.
-Figures that name r11 or r10 are from the runs before (records r11 and
-r10).
+This table is release 1.2's, at commit 9c448f7. The figures are from run
+r18 (record r18) unless named: sign-off judged the ECO variant with every
+check but the kit's extra DRC rules, and wrote runs/signoff.csv from its
+figures. Release 1.0's figures (run r12) are in record r12 and, against
+r18's, in record r18.
 
-Run r12 ended SIGNOFF OPEN: 27 groups passed and none failed (the record
+Run r18 ended SIGNOFF OPEN: 27 groups passed and none failed (the record
 group was not applicable, since the run wrote the record), and routing
 is open only under its 'tool:' row (top_layer: the check counts the bond
 pads of the pad ring). Setup and hold pass in every mode and corner;
 there is no slew, capacitance or fanout miss at any corner; clocks, DRC (0
 items), LVS, IR, power and antennas pass.
 
-| Target | Specification | Measured (r12 unless named) |
+| Target | Specification | Measured (r18 unless named) |
 |---|---|---|
-| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | passes in every mode and corner: +0.240 ns at func and bist slow, +1.553 ns at shift and capture slow; TNS 0 |
-| Hold, every corner | at least 0 | passes in every mode and corner: +0.254 ns slow, +0.154 ns typical, +0.044 ns fast (trace2's A_DIN[3]) |
-| Output hold | at least 0 | passes |
-| Recovery and removal | at least 0 | pass |
-| Update latency | at most 899 cycles | 816 cycles, the longest of the workload run's eleven updates, back-to-back updates included, with no overrun (bench_max_update_cycles, r12) |
-| Size | about 32,000 cells | 38,594 logic cells, 7,092 flops at LANES = 1 (synthesis, r00); 52,538 cells placed and routed (r12) |
-| Utilization over the L | 52% | 52.5% routed (948,969 um2 of cells and 950,103 um2 of macros over 3,613,891 um2), floorplan check, 45 of 45 |
+| Core clock, setup | 8.333 ns at slow 1.08 V 125 C, 5% OCV, extracted | passes in every mode and corner: +0.447 ns at func and bist slow, +0.911 ns at shift and capture slow (scan_en timed as a tester input); TNS 0 |
+| Hold, every corner | at least 0 | passes in every mode and corner: +0.278 ns slow, +0.169 ns typical, +0.094 ns fast |
+| Output hold | at least 0 | passes: +0.105 ns at fast (cmd_data[9]) |
+| Recovery and removal | at least 0 | pass: recovery +0.911 ns at shift and capture slow (rst_n), removal +0.192 ns at func fast (spi_cs_n) |
+| Update latency | at most 899 cycles | 816 cycles, the longest of the workload run's updates, back-to-back updates included, with no overrun (bench_max_update_cycles) |
+| Size | about 32,000 cells | 39,049 cells, buffers and ties aside (sign-off's size group); 52,809 cells placed and routed |
+| Utilization over the L | 52% | 52.5% routed (946,324 um2 of cells and 950,103 um2 of macros over 3,613,891 um2), floorplan check, 45 of 45 |
 | Outline | die_area_um2 7.65e6 to 7.80e6 | core 2,019 um, notch 672.80 um, die 2,779 um (7.72e6 um2), pad pitch 97.2 um |
-| Power, peak workload window | | 91.97 mW summed over sign-off's power table (macros 3.24 mW, pads 20.31 mW), in the 476 ns in which the lane runs, both model macros are read, bank B is written, bank A is read back over SPI and both links carry frames (doc/power_integrity.rst, Peak window) |
-| Static IR drop, peak workload | at most 2% at 1.25 times its power | 0.344% VDD (4.13 mV), 0.338% VSS at its power; 0.430% and 0.422% at 1.25 times (doc/power_integrity.rst) |
-| Power and IR, BIST workload | second variant | 84.61 mW; 0.353% VDD, 0.324% VSS at its power; 0.441% and 0.405% at 1.25 times |
-| Current density at 1.25 times the workload | at most 70% of the LEF limit | 45.8% at worst (Metal1 rail, VSS, peak workload); 39.9% on the BIST workload (doc/power_integrity.rst) |
+| Power, peak workload window | | 88.26 mW summed over sign-off's power table (macros 3.24 mW, pads 20.31 mW), in the 476 ns in which the lane runs, both model macros are read, bank B is written, bank A is read back over SPI and both links carry frames (*Ballina-MPC power integrity*, Peak window) |
+| Static IR drop, peak workload | at most 2% at 1.25 times its power | 0.300% VDD (3.60 mV), 0.317% VSS at its power; 0.374% and 0.396% at 1.25 times (*Ballina-MPC power integrity*) |
+| Power and IR, BIST workload | second variant | 84.92 mW; 0.311% VDD, 0.346% VSS at its power; 0.389% and 0.433% at 1.25 times |
+| Current density at 1.25 times the workload | at most 70% of the LEF limit | 31.3% at worst on the peak workload (Metal1 rail, VSS); 35.1% on the BIST workload (Metal1 rail, VDD) (*Ballina-MPC power integrity*) |
 | Global route | no overflow | 0 on every layer |
-| Router violations | none | 0 |
+| Router violations | none | 0 (the flow's detailed route and each ECO routing round) |
 | Electrical | no slew, capacitance or fanout miss | passes: no slew, capacitance or fanout miss at any corner |
-| Clock-pin slew at typical | at most 150 ps | passes, 73.6 ps at worst |
-| Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 2.023 to 2.657 ns, 0.634 ns skew (runs/r12_clock_typ.txt) |
-| DRC | no error | 0 items counted by sign-off (main decks and density; the kit's extra rules left out). Not counted: 906 Pad.fR markers where the kit's bond pads meet their I/O cells, inside the pads' black boxes. Every deck with the extra rules (`make drc-every` on the same GDS, every part finished): front end 0; back end 906 Pad.fR, not counted; wells 516 NW.b1 inside T1 and T2, which sign-off does not count (inside the macros' black boxes) and which its black-box layout makes: the kit's wells rules on the same GDS with the macros' own layouts find none (runs/r13_nwell_cause.txt); density 0; extra parts 0 to 4 0; extra part 5 38 filler-space markers in the project's metal fill (runs/r12_drc_extra.txt) |
+| Clock-pin slew at typical | at most 150 ps | passes, 93.0 ps at worst |
+| Clock tree (plan's targets) | clk 3.0 ns insertion, 0.8 ns skew at typical | every clock meets its target: clk registers 1.767 to 2.362 ns, 0.595 ns skew; adc_clk 1.505 ns and 0.439 ns; spi_sclk 1.125 ns and 0.017 ns; cmd_div 2.457 ns and 0.289 ns (make clock-report) |
+| DRC | no error | 0 items counted by sign-off (main decks and density; the kit's extra rules left out). Not counted: 906 Pad.fR markers where the kit's bond pads meet their I/O cells, inside the pads' black boxes. Every deck with the extra rules (`make drc-every`'s command on the same GDS, probe p44, every part finished): front end 0, back end 906 Pad.fR not counted, wells 0, density 0, extra parts 0 to 5 0 each (runs/r18_drc_every.txt) |
 | LVS | no error | passes every item, 26 of 26 (the macros, pads and fillers are black boxes, as the kit gives them) |
-| Antennas | none | sign-off's check passes; the kit's stricter deck, run outside make on r11's GDS, which r12's equals byte for byte, marks three gates at 200.2 to 205.2 against 200, none over 220 (runs/r11_antenna_strict.txt) |
+| Antennas | none | sign-off's check passes; the kit's stricter deck, run outside make on the same GDS (probe p45), marks two gates inside macros at 208.9 and 219.5 against 200, none over 220 (runs/p45_antenna_strict.txt) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 18 of 20 in control logic (five survivors under Open items) |
-| Coverage | 90% of lines and branches | passes |
-| make signoff wall time | at most 5 hours | 3:39:41, every target run (record r12, with the kit's extra DRC rules running beside it) |
+| Coverage | 90% of lines and branches | passes: 99.84% of lines, 99.45% of branches |
+| make signoff wall time | at most 5 hours | 3:24:45, every target run (record r18, with `make drc-every`'s command running beside it) |
 
 Figures that rest on the SRAM macros' Liberty views are estimates, since
 the kit's SRAM models are abstract.
 
-The hand-off views (`make views`) were written from r12's layout and
-sign-off folders in r12's clone at commit 6fb1c4b; the folder's
-MANIFEST.txt lists 30 files with their size and SHA-256 (record r12). None
-of them is committed.
+The hand-off views (`make views`) were written from r18's layout and
+sign-off folders in r18's clone at commit 9c448f7 (Release 1.2, above).
+Release 1.0's were written from r12 (record r12). None of them is
+committed.
 
 ## RTL freeze
 
 The RTL is frozen at commit 1475119 (the step window centred on the frame
 ready at an update's start), the last RTL change of release 1.2, which
-trial r16u implements. Release 1.0's RTL was frozen at 8258cae. CI runs
+run r18 implements. Release 1.0's RTL was frozen at 8258cae. CI runs
 the bench, the mutants and line and branch coverage on every landing
 (`make ci-checks`).
 
@@ -181,8 +205,9 @@ project's own checks, each seen to fail once on a damaged input, are the
 scan shift simulation, the four-state reset simulation, the gate-level BIST
 simulation (from SPI and from the pad, and with a stuck SRAM bit), the
 current-density check on both workloads, the clock report against the
-tree's targets, and the floorplan, pad list and utilization check;
-`make signoff` runs them after the sign-off command.
+tree's targets, the floorplan, pad list and utilization check, and the
+metal patch's refusal of bad patches; `make signoff` runs them after the
+sign-off command.
 
 ## Building
 
@@ -208,6 +233,7 @@ Python 3.
 | `make current-density` | supply current density on both workloads, from sign-off's IR results |
 | `make clock-report` | insertion delay and skew per clock and sink kind at each corner, on sign-off's extraction; fails when the typical corner misses the plan's targets |
 | `make drc-every` | sign-off's drc group with every deck, the kit's extra rules included (several hours) |
+| `make metal-patch-fault` | runs the ECO's metal patch script on seven bad patches (tests/faults/metal_patches_bad.txt) against the routed database of ECO round 10h, and fails unless each is refused for its reason |
 | `make pads` | regenerates doc/pads.rst, the pad list, from the pad ring's table |
 | `make layer-rc-fit` | fits the layer capacitances of flow/layer_rc.tcl to the ECO's first slow extraction of the flow's routed layout; `BALLINA_LAYER_RC=fitted` makes the flow read that file (off by default) |
 | `make congestion-map` | the global route's congestion map of the channel mouths and buses, as PNGs and a table |
@@ -221,19 +247,21 @@ Build output goes to build/, which may be a link to a cache folder.
 
 ## Open items
 
-Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer, a 'tool:' row.
+Run r18 unless named (release 1.2). signoff/pending holds only routing:top_layer, a 'tool:' row.
 
 - routing:top_layer stays open as a 'tool:' row: the command counts the
   bond pads' TopMetal2 ports (Sign-off, above), and routing:layers of the
-  floorplan check stands in. It is the only item between r12 and SIGNOFF
-  PASS, and the release run fails on it, since a release admits no pending
-  row. Tried again at signoff 1.6d on r14's layout (`signoff run
+  floorplan check stands in. It is the only item between r18 (and r12)
+  and SIGNOFF PASS, and a release run fails on it, since a release admits
+  no pending row. Tried again at signoff 1.6d on r14's layout (`signoff run
   signoff/ballina.toml --only routing`, 596 s, 2026-12-26), and in trial
-  r16u's full sign-off (signoff 1.6d, 2026-12-27): the same 56 nets, the
-  bond pads' TopMetal2 ports, and 5 of 6 routing items passed.
+  r16u's full sign-off and in run r18 (signoff 1.6d, 2026-12-27): the same
+  56 nets, the bond pads' TopMetal2 ports, and 5 of 6 routing items
+  passed.
 - The flow's own final database misses setup by 1.89 ns (TNS -6.65 ns) on
   the ECO's extraction in r08 to r12, and by 0.38 ns (TNS -2.62 ns) in
-  trial r16u (the ECO stage closes it); the
+  trial r16u and run r18, whose flow's final databases are the same (the
+  ECO stage closes it); the
   target for it (within 0.3 ns) is not met in any clean-checkout run.
   Three attempts have been made: the GRT-0116 fix, so that the repair
   after global routing runs at all (r07h); the ECO's scaled wire estimates
@@ -252,8 +280,8 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   chain of 43 sg13g2_buf_1 in its second pass's setup repair, which reads
   -2.25 ns once routed (trial r10_rc2_eco, ECO figures). No clean-checkout
   sign-off has run with the file (runs table).
-- Hold at fast is +0.044 ns at worst (trace2's A_DIN[3]), as in r11, less
-  margin than r10's +0.083 ns; it passes.
+- Hold at fast is +0.094 ns at worst in r18; release 1.0 had +0.044 ns
+  (trace2's A_DIN[3], r12). It passes.
 - The kit's extra DRC rules are left out of the main configuration for run
   time. `make drc-every` ran every deck on the release GDS (r11's GDS,
   which r12's equals byte for byte) in 4:46:31, and every part finished
@@ -265,7 +293,9 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   finds 0 (probe p19, runs/r13_fill_probe.txt). Release 1.0's GDS keeps
   the 38, since a new fill needs a new layout and sign-off. Every other
   extra rule finds 0. On r14's GDS the fill's read-back finds no pair
-  under 0.42 um; `make drc-every` has not run on a release 1.1 candidate.
+  under 0.42 um. On release 1.2's GDS, `make drc-every`'s command (probe
+  p44, 3:12:29, runs/r18_drc_every.txt) finds 0 in every part, extra part
+  5 included, but the 906 Pad.fR markers that sign-off does not count.
 - The wells part of every deck run since r06 reads 516 NW.b1 markers
   inside T1 and T2, which sign-off does not count. They are made by
   sign-off's black-box layout of the kit's macros, which keeps whole each
@@ -276,8 +306,9 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   marker. The seam is 3.54 um from 9a11bb8, and the grid stage's wells part
   then reads 0 (probe p18, runs/r13_nwell_cause.txt); release 1.0's layout
   keeps the 1.86 um seam. Sign-off's drc group on r14's GDS reads 0 in the
-  wells part (record r14).
-- The peak workload's window (doc/power_integrity.rst, Peak window) is
+  wells part (record r14), and so does every deck on release 1.2's GDS
+  (probe p44).
+- The peak workload's window (*Ballina-MPC power integrity*, Peak window) is
   short, about 480 ns, because it is the stretch in which every activity
   overlaps: a frame that completes during an update is held and sets
   update_overrun, so the full-rate frame must complete just after the
@@ -309,7 +340,10 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   5 repaired at the margin, gives the same 20 markers on the same two gates
   (51:29, run outside make; record r14): the margin does not reach them.
   Trial r15u's GDS gives the same 20 markers (59:34,
-  runs/r15_clock_wire.txt).
+  runs/r15_clock_wire.txt). Release 1.2's GDS (probe p45,
+  runs/p45_antenna_strict.txt) gives 20 markers on two macro input gates,
+  u_cand[0] at 219.5 from Metal4 up and u_trace3 at 208.9 from Metal2 up,
+  none over 220.
 - The ECO stage built long buffer chains on some layouts: r10's trial
   r10_rc2_eco 43 buffers in series, r13 33 in its fourth round, on
   estimated wires, which read -2.57 ns once routed (record r13). The cause
@@ -348,21 +382,24 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   of sg13g2_buf_8 clear of the macros (five buffers here). Trials r15t and
   r15u meet the target: clk registers 1.979 to 2.741 and 2.740 ns, 0.762 ns
   of skew.
-  Trial r16u's layout, from a fresh clone, has no tree wire over 0.4 ns
-  at slow, so the mend adds no buffer there; its clk skew is 0.595 ns.
+  Run r18's layout (trial r16u's, from the same flow) has no tree wire
+  over 0.4 ns at slow, so the mend adds no buffer there; its clk skew is
+  0.595 ns.
 - Trial r15t (dfeba67) missed hold at fast by 0.076 ns (0.040 ns at
   typical), model_low_word[8] to A_DIN[8] of model SRAM M1: the ECO's
   last slow round, which mends only and routed its own nets, buffered
   that path's net after the last hold repair. e1395c7 makes that round
   edit only and adds a fast round 10h that repairs hold and routes its
   nets; trial r15u reads +0.090 ns of hold at fast (review R33).
-- Less recovery margin at slow in shift and capture: +0.911 ns in trial
-  r16u, +0.265 ns in trial r15u (r14 +0.314 ns, r12 +1.553 ns). In r15u
+- Less recovery margin at slow in shift and capture: +0.911 ns in run
+  r18 and trial r16u, +0.265 ns in trial r15u (r14 +0.314 ns, r12 +1.553 ns). In r15u
   it was rst_n to a command-sender RESET_B under the functional
   set_max_delay, through 22 stages of fanout buffers, most of them
   sg13g2_buf_1 and buf_2 from the flow's and the ECO's repair_design,
-  7.74 ns in all. It passes; r16u's path was not read, and the cause of
-  the loss against r12 was not traced further.
+  7.74 ns in all. In r18 the path runs from rst_n to
+  u_core.u_command_sender.request_seen's RESET_B; its stages were not
+  read, and the cause of the loss against r12 was not traced further. It
+  passes.
 - The ECO repairs hold at the slow corner only in rounds 1 and 2, before
   the first route. In trial r14t the first route left A_ADDR[0] of T0 and
   T1 at -0.005 ns of slow hold; round 7's repair_design then buffered the
@@ -373,18 +410,33 @@ Run r12 unless named (release 1.0). signoff/pending holds only routing:top_layer
   1.0's layout keeps that gap; its ECO's last reports read -0.15 ns on
   scan_en to the SCE pins of u_core.u_spi_target's shift registers under
   the flow's own constraints only (record r14). From 1cee1df the shift
-  mode times scan_en at every corner, and trial r16u passes it there.
-- The release 1.2 candidate's layout (trial r16u) misses DRC on one M2.b
-  marker, a 5 nm step in net _26968_'s own Metal2 at (795.36, 1137.11),
-  which the flow's detailed route made and did not report (record r16). It needs a scripted ECO
-  stage that routes the net again, and a sign-off after it; neither has
-  run. No single `make signoff` of the candidate commit has run from a
-  clean checkout.
+  mode times scan_en at every corner, and run r18 passes it there.
+- The ECO's metal patch list (flow/metal_patches.txt) is made for release
+  1.2's layout, the one that commit 9c448f7 builds: its one patch fills a
+  5 nm Metal2 step that the flow's detailed route leaves in net _26968_
+  and does not report (R39). On a layout whose route differs there, the
+  script refuses the patch and the ECO stops, and the list must be made
+  again from that layout's DRC markers. The router's cause of the step, a
+  wire 5 nm off its vias at one pin, was not traced further.
+- An update that started with a frame ready keeps its frame only when the
+  sender chooses the ready frame by the update's last cycle, that is when
+  HALF_INDEX counts the sync edge two or more cycles before STATUS update
+  busy falls (*Ballina-MPC specification*, Command sender). With the edge
+  counted one cycle before or in that cycle, the ready frame is sent and
+  the update's frame is discarded, so the next sync edge sends nothing and
+  counts in LATE_COUNT. The step rule holds in every placement; keeping
+  the frame there needs an RTL change and a new layout.
+- A second `make gds` or `make signoff` in the same build folder runs the
+  ECO stage and the seal ring and fill again (about 1:30), since flow-gds
+  runs the phony flow-eco every time. In trial r16u the flow's own finish
+  step ran again too, which was not traced. Run a later step's targets by
+  hand on a finished build.
 - Release 1.0 is made at commit 6fb1c4b with the design not signed off.
   Its release run (`signoff run signoff/ballina.toml --release` on r12's
   layout, 49:43) ended SIGNOFF FAIL on routing:top_layer alone, the
   'tool:' row, since a release admits no open row: 28 groups passed,
   record 37 of 37 within tolerance of r12's figures (runs/r12_release.txt).
+  Release 1.2's release run was not made (Release 1.2, above).
 - The BIST gate-level simulation runs on Verilator, which takes no SDF; no
   slow- or fast-corner run with the final SDF was made.
 - Five of thirty drawn mutants survive. None can be seen by a test within
