@@ -154,8 +154,9 @@ Commits after 9c448f7
 ---------------------
 
 The commits after 9c448f7 change documents, records, the bench and the
-model's cases only: no file that the flow or sign-off's layout checks read
-(rtl, constraints, flow, signoff, design.json, scripts). The bench and
+model's cases, and the reason text of the routing row in signoff/pending
+(it now cites r18): no file that the flow or sign-off's layout checks read
+(rtl, constraints, flow, design.json, scripts, the signoff configurations). The bench and
 mutants of the last of them ran in the local run of ``.ci/run`` on
 f4f28db: the bench passed 17 of 17 items, mutants 27 of 30 (18 of 20 in
 control logic), lines 99.84% and branches 99.45%.

@@ -84,7 +84,8 @@ MANIFEST.txt lists 30 files with their size and SHA-256 and names commit
 the file that main now holds. None is committed.
 
 The commits after 9c448f7 change documents, records, the bench and the
-model's cases only (record r18). They add two directed bench cases: the
+model's cases, and the reason text of signoff/pending's one row (record
+r18). They add two directed bench cases: the
 trace of an update that a safe frame discards, and sync edges placed two
 cycles before, one before, in and one after the cycle in which an
 update's busy bit falls. The second found that no document gave the
