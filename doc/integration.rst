@@ -252,20 +252,20 @@ the SRAM macros are estimates, because the kit's SRAM models are abstract.
 Use the figures of the release that you integrate, from its sign-off
 report, rather than those of an earlier run.
 
-Release 1.0 is the build of run r12 (*r12: the release build, with the
-peak workload as the requirements define it*). Its sign-off ended SIGNOFF
+Release 1.2 is commit 9c448f7, built by run r18 (*r18: release 1.2 (make
+signoff from a clean checkout of 9c448f7)*). Its sign-off ended SIGNOFF
 OPEN: no check failed, and the one item open is a fault of the sign-off
 command, whose routing layer limit counts the bond pads' TopMetal2 ports.
 The project's floorplan check stands in for it and finds no signal wire
-above Metal5. Setup and hold pass in every mode and corner, and there is
-no slew, capacitance or fanout miss, so a tester may change ``adc_data`` at
-the ``clk`` edge at the pins, as the specification's tester timing gives.
-The worst hold at the fast corner is +0.044 ns, inside the die (trace SRAM
-T2's data input). The release run, which admits no open item, fails on
-that item alone.
+above Metal5. The release run, which admits no open item, was not made.
+Setup and hold pass in every mode and corner, and there is no slew,
+capacitance or fanout miss, so a tester may change ``adc_data`` at the
+``clk`` edge at the pins, as the specification's tester timing gives. The
+worst hold at the fast corner is +0.094 ns, from pin ``adc_data[4]`` to the
+ADC receiver's input register. Every DRC deck of the kit, its extra rules
+included, finds nothing on the release GDS but the 906 Pad.fR markers
+inside the bond pads, which sign-off does not count (probe p44).
 
-The kit's extra DRC rules, which sign-off leaves out for run time, were run
-on the release GDS. Its maximum rule set marks 38 places where two shapes
-of the metal fill on Metal2 to Metal4 are closer than the 0.42 um filler
-space. If your foundry checks the fill with that rule set, remove or
-regenerate the fill shapes at those places before tape-out.
+Release 1.0's GDS (commit 6fb1c4b) keeps 38 places where fill shapes on
+Metal2 to Metal4 are closer than the 0.42 um filler space of the kit's
+maximum rule set.

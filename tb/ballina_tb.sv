@@ -1830,8 +1830,8 @@ module ballina_tb;
   endtask
 
   // Send short frames back to back until the given time
-  // A frame that completes while the engine is stopped may be held for the next start, so after a
-  // reset every frame is cut by the next one until a tracked frame arrives with the engine running.
+  // Each is cut by the next one and counts in FRAME_ERRORS, so after a reset no frame completes
+  // until a tracked frame arrives with the engine running.
   int probes_sent = 0;
 
   task automatic probe_until(input real until_ns);
