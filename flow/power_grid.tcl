@@ -15,9 +15,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cuts it short of the notch on the bottom and right edges. Its feeds from
 # the core supply pads are drawn after the grid, because pdngen's own pad
 # connections join every pad's supply rail on two sides and none on the
-# others.
+# others. TopMetal2 lines wider than 5 um that run side by side for over
+# 50 um need 5 um between them (the kit's recommended rule TM2.bR), so the
+# ring's TopMetal2 pair and the notch's TopMetal2 straps keep 5 um.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {3.0 5.0} \
   -core_offsets 8.0
 
 # Cell rails
@@ -35,7 +37,7 @@ set notch_left [expr {$notch_x0 - $core_x0 - 100.0}]
 set notch_top [expr {$notch_y1 - $core_y0 + 40.0}]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 10.0 -spacing 3.0 -pitch 30.0 \
   -offset $notch_left -number_of_straps 3 -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 10.0 -spacing 3.0 -pitch 30.0 \
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 30.0 \
   -offset $notch_top -number_of_straps 3 -extend_to_core_ring
 
 # Core mesh
