@@ -657,7 +657,7 @@ as sign-off scales its corners:
     first routed in round 9: in r14 one of them read 325.1 fF against 300
     at sign-off.
 
-Three more steps follow round 10, named as ``flow/Makefile.inc`` names
+Four more steps follow round 10, named as ``flow/Makefile.inc`` names
 them:
 
 - Round 10h, fast corner, functional mode: hold; then round 10's nets are
@@ -675,6 +675,16 @@ them:
   (probe p42). The script refuses a patch that overlaps none of the net's
   own shapes, reaches past them, or comes within the layer's spacing of
   another net or of a cell with shapes on that layer.
+- Round 10d, fast corner, no repair: an ``sg13g2_antennanp`` diode beside
+  every SRAM input and beside every gate that an SRAM output drives, then
+  their nets are routed and antennas repaired at the kit's limits.
+  ``check_antennas`` reads an SRAM's pins from its LEF and passes nets
+  that the kit's stricter antenna deck, on the GDS with the SRAM's own
+  layout, fails: on release 1.2's layout that deck read
+  ``u_core.u_cand[0].u_macro/A_BIST_ADDR[7]`` at 221 on Metal4, against
+  200, and a new route moves such faults to other nets. The round comes
+  after the last hold repair, since a hold buffer in front of a pin would
+  leave its diode on the other side.
 - Round 11: reports of the slow corner on that result, in both modes.
 
 Every hold repair keeps a 0.1 ns margin: with 0.05 ns, run r05_eco2 found
@@ -830,6 +840,9 @@ Power grid
 
 A 10 um ring of TopMetal1 and TopMetal2 runs round the L, VDD outside VSS,
 closed along the notch by three pairs of ring-width straps on each edge.
+The pairs are 3 um apart on TopMetal1 and 5 um apart on TopMetal2, where
+the kit's recommended rule TM2.bR wants 5 um beside a line wider than
+5 um over a parallel run of more than 50 um.
 The core mesh is 5 um straps at a 50 um pitch on both top metals, joined to
 the Metal1 cell rails, and each SRAM gets Metal5 straps across its Metal4
 supply pins. Five VDD and five VSS pads (Ballina-MPC interface, Pads) feed the

@@ -38,6 +38,8 @@
 #                    capacitance and setup but leaves hold alone
 #   BALLINA_SKIP_ANTENNA set for a routing round that a later routing round
 #                    follows: antennas are left to that round
+#   BALLINA_MACRO_DIODES set for the routing round that puts a diode beside
+#                    every macro input and every gate that a macro drives
 #   BALLINA_CAP_MARGIN   capacitance margin of the slow round's repair_design
 #                    and of the buffers that mend what it leaves, in
 #                    percent of each pin's limit (default 0)
@@ -681,6 +683,82 @@ if {![info exists ::env(BALLINA_SETUP_ONLY)]} {
   mend_hold $::env(HOLD_SLACK_MARGIN)
 }
 
+# Put a diode beside each macro input and each gate that a macro drives
+# check_antennas reads a macro's pins from its LEF and passes nets that the
+# kit's stricter antenna deck, on the GDS with the macro's own layout,
+# fails: on release 1.2's layout it read
+# u_core.u_cand[0].u_macro/A_BIST_ADDR[7] at 221 on Metal4, against 200,
+# and a new route moves such faults to other nets. Each diode starts just
+# outside the macro's rows beside the pin, or on the gate's pin, and the
+# legalizer below takes it to the nearest free site. The round runs after
+# the last hold repair, whose buffers would otherwise part a diode from
+# its pin.
+proc add_macro_diodes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set row_gap [expr {round(4.5 * $dbu)}]
+  set targets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend targets macro $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach sink [$net getITerms] {
+          set sink_master [[$sink getInst] getMaster]
+          if {[$sink isInputSignal] && [$sink_master isCore] && [$sink_master getType] ne "CORE_ANTENNACELL"} {
+            lappend targets gate $sink
+          }
+        }
+      }
+    }
+  }
+
+  # Start each diode beside its pin
+  set added {macro 0 gate 0}
+  set count 0
+  set ::macro_diodes {}
+  foreach {kind iterm} $targets {
+    lassign [$iterm getAvgXY] found x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    if {$kind eq "macro"} {
+      set box [[$iterm getInst] getBBox]
+      set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+      switch $side {
+        0 { set x [expr {[$box xMin] - $row_gap - $width}]; set y [expr {$y - $height / 2}] }
+        1 { set x [expr {[$box xMax] + $row_gap}]; set y [expr {$y - $height / 2}] }
+        2 { set x [expr {$x - $width / 2}]; set y [expr {[$box yMin] - $row_gap - $height}] }
+        3 { set x [expr {$x - $width / 2}]; set y [expr {[$box yMax] + $row_gap}] }
+      }
+    } else {
+      set x [expr {$x - $width / 2}]
+      set y [expr {$y - $height / 2}]
+    }
+    while {[$block findInst macro_diode_$count] ne "NULL"} {
+      incr count
+    }
+    set diode [odb::dbInst_create $block $master macro_diode_$count]
+    $diode setLocation [expr {max($x, 0)}] [expr {max($y, 0)}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    lappend ::macro_diodes $diode $iterm
+    dict incr added $kind
+  }
+  puts "eco: [dict get $added macro] diodes beside macro inputs, [dict get $added gate] beside gates that macros drive"
+}
+if {[info exists ::env(BALLINA_MACRO_DIODES)]} {
+  add_macro_diodes
+}
+
 # Legalize the new and resized cells around the others
 set locked {}
 foreach inst [$block getInsts] {
@@ -703,6 +781,20 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# Report how far the legalizer took each diode from its pin
+if {[info exists ::macro_diodes] && [llength $::macro_diodes] > 0} {
+  set reaches {}
+  foreach {diode iterm} $::macro_diodes {
+    lassign [[$diode findITerm A] getAvgXY] found dx dy
+    lassign [$iterm getAvgXY] found px py
+    lappend reaches [expr {(abs($dx - $px) + abs($dy - $py)) / double([$block getDbUnitsPerMicron])}]
+  }
+  set reaches [lsort -real $reaches]
+  set total [llength $reaches]
+  puts [format "eco: diode to pin, Manhattan: median %.1f um, 95th percentile %.1f um, farthest %.1f um" \
+    [lindex $reaches [expr {$total / 2}]] [lindex $reaches [expr {int(0.95 * ($total - 1))}]] [lindex $reaches end]]
+}
 
 # List the changed nets
 set changed {}
