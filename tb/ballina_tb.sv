@@ -1911,6 +1911,49 @@ module ballina_tb;
     note("bist_start high through a reset: no run until its next rising edge");
   endtask
 
+  // Trip latched before a reset
+  // rst_n resets every domain, the trip latch included, so with the pin
+  // already low nothing shows the old trip once the reset ends.
+  task automatic trip_through_reset();
+    int f;
+    int errors_before;
+    errors_before = errors;
+
+    // Latch a short trip pulse with the engine stopped
+    trip = 1'b1;
+    trip_rise_time = $realtime;
+    #(40.0);
+    trip = 1'b0;
+    #(stream_window_ns);
+    f = frame_after(trip_rise_time, TRIP_LATENCY_NS);
+    if (f < 0) begin
+      fail("no safe frame after the trip before the reset");
+    end else begin
+      check_safe_frame(f, "trip before the reset");
+    end
+    expect_reg(REG_STATUS, 32'h2, 32'h6, "STATUS with the trip latched and the pin low");
+    expect_reg(REG_FLAGS, FLAG_TRIP, FLAG_TRIP, "FLAGS.trip before the reset");
+    note("trip latched and the pin low, rst_n follows");
+
+    // Reset at the minimum length with clk running
+    reset_now(RESET_MIN_NS);
+    wait_until(reset_rise_time + RESET_RECOVERY_NS);
+    expect_reg(REG_STATUS, 32'h0, 32'h6, "STATUS trip bits after rst_n with the pin low");
+    expect_reg(REG_FLAGS, 0, 32'h1FF, "FLAGS after rst_n with the trip pin low");
+
+    // Check alert and the command link
+    reg_write(REG_ALERT_EN, FLAG_TRIP);
+    expect_alert(1'b0, "after rst_n cleared the trip latch, with FLAGS.trip enabled");
+    if (frames_between(reset_rise_time, $realtime) != 0) begin
+      fail($sformatf("%0d frames sent after rst_n with no trip and no sync edge",
+                     frames_between(reset_rise_time, $realtime)));
+    end
+    reg_write(REG_ALERT_EN, 32'h0);
+    if (errors == errors_before) begin
+      note("trip latched before a reset: cleared by rst_n, no flag, alert or frame after it");
+    end
+  endtask
+
   // Run 8: rst_n at its minimum length in every kind of traffic
   task automatic run_resets();
     logic [31:0] unused;
@@ -1923,6 +1966,7 @@ module ballina_tb;
     load_case();
     bring_up(RESET_MIN_NS);
     levels_through_reset();
+    trip_through_reset();
     write_case();
 
     // Reset in each core cycle of the SPI write hand-off
