@@ -105,6 +105,88 @@ bist-sim-fault:
 	  echo "bist_sim passed a stuck SRAM bit"; exit 1; fi
 	grep "^BIST FAIL" $(GATESIM_DIR)/bist_fault/sim.log
 
+# Stricter antenna and TopMetal2 checks
+# Both run on the final GDS. The fault targets run the same
+# decks on small GDS files of their own and pass only when the report fails
+# them.
+# KLayout writes a relative report path into the layout's folder, and exits 0
+# when it cannot, so reports are named by full path and read afterwards.
+KIT_DRC      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+SIGNED_GDS  ?= $(BALLINA_SIGNED)/ballina_final.gds
+ANTENNA_DIR  = build/antenna_strict
+TOPMETAL_DIR = build/topmetal2_space
+
+.PHONY: antenna-strict antenna-strict-fault topmetal2-space topmetal2-space-fault $(ANTENNA_DIR)/strict.drc
+
+# Write the stricter antenna deck
+# The copy counts no diode, and leaves a metal's area out of a gate's ratio
+# only where the net already reaches its driver's diffusion at that metal, so
+# a driver that only a higher metal joins protects nothing ('signoff help
+# closing').
+# It is made afresh from the kit's deck on every run, and stops if the kit's
+# text no longer takes each edit.
+$(ANTENNA_DIR)/strict.drc: $(KIT_DRC)/rule_decks/antenna.drc
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)/rule_decks'|" $< > $@.new
+	grep -q "put('has_diode', 0)" $@.new && grep -q '{ "d" => diode, var =>' $@.new \
+	  && grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@.new && grep -q "^script_dir = '/" $@.new \
+	  || { echo "antenna_strict: the kit's antenna.drc no longer takes the stricter edits"; exit 1; }
+	mv $@.new $@
+
+# Run the stricter antenna deck on the final GDS (30 to 60 minutes)
+# A cumulative ratio up to 220 against the limit of 200 may stand.
+antenna-strict: $(ANTENNA_DIR)/strict.drc
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	@echo "antenna_strict: running on $(SIGNED_GDS), log in $(ANTENNA_DIR)/antenna.log"
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(SIGNED_GDS) -rd topcell=ballina_chip \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=2 > $(ANTENNA_DIR)/antenna.log 2>&1 \
+	  || { tail -20 $(ANTENNA_DIR)/antenna.log; exit 1; }
+	set -o pipefail; python3 scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb | tee $(ANTENNA_DIR)/antenna.txt
+
+# Show that the stricter antenna check fails a gate on a 1 mm Metal2 wire
+antenna-strict-fault: $(ANTENNA_DIR)/strict.drc
+	klayout -b -r tests/faults/antenna_long_wire.py -rd output=$(ANTENNA_DIR)/long_wire.gds -rd length=1000
+	rm -f $(ANTENNA_DIR)/long_wire.lyrdb
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_DIR)/long_wire.gds -rd topcell=ballina_chip \
+	  -rd report=$(abspath $(ANTENNA_DIR))/long_wire.lyrdb -rd threads=2 > $(ANTENNA_DIR)/long_wire.log 2>&1 \
+	  || { tail -20 $(ANTENNA_DIR)/long_wire.log; exit 1; }
+	python3 scripts/antenna_report.py $(ANTENNA_DIR)/long_wire.lyrdb > $(ANTENNA_DIR)/long_wire.txt; \
+	  status=$$?; cat $(ANTENNA_DIR)/long_wire.txt; \
+	  test $$status = 1 || { echo "antenna_report did not fail the gate on a 1 mm wire (exit $$status)"; exit 1; }
+	grep -q "^gate .* from Metal2 up, over 220$$" $(ANTENNA_DIR)/long_wire.txt \
+	  || { echo "antenna_report did not show the gate's ratio from Metal2"; exit 1; }
+	@echo "antenna_report failed the gate on a 1 mm wire, as it must"
+
+# Check TopMetal2 space beside wide lines on the final GDS
+# Sign-off's deck runs the kit's TM2.bR, but it never marks two wide lines
+# side by side (scripts/topmetal2_space.drc), and the core ring's TopMetal2
+# pair is two such lines. The script measures the rule without that gap.
+TOPMETAL2_SPACE = klayout -b -r scripts/topmetal2_space.drc -rd topcell=ballina_chip -rd threads=2
+
+topmetal2-space:
+	mkdir -p $(TOPMETAL_DIR)
+	rm -f $(TOPMETAL_DIR)/topmetal2.lyrdb
+	@echo "topmetal2_space: running on $(SIGNED_GDS), log in $(TOPMETAL_DIR)/topmetal2.log"
+	$(TOPMETAL2_SPACE) -rd input=$(SIGNED_GDS) -rd report=$(abspath $(TOPMETAL_DIR))/topmetal2.lyrdb \
+	  > $(TOPMETAL_DIR)/topmetal2.log 2>&1 || { tail -20 $(TOPMETAL_DIR)/topmetal2.log; exit 1; }
+	set -o pipefail; python3 scripts/drc_report.py $(TOPMETAL_DIR)/topmetal2.lyrdb --name topmetal2_space \
+	  --expect TM2.bR | tee $(TOPMETAL_DIR)/topmetal2.txt
+
+# Show that the check fails two 10 um TopMetal2 lines 3 um apart
+topmetal2-space-fault:
+	mkdir -p $(TOPMETAL_DIR)
+	klayout -b -r tests/faults/topmetal2_pair.py -rd output=$(TOPMETAL_DIR)/pair.gds -rd width=10
+	rm -f $(TOPMETAL_DIR)/pair.lyrdb
+	$(TOPMETAL2_SPACE) -rd input=$(TOPMETAL_DIR)/pair.gds -rd report=$(abspath $(TOPMETAL_DIR))/pair.lyrdb \
+	  > $(TOPMETAL_DIR)/pair.log 2>&1 || { tail -20 $(TOPMETAL_DIR)/pair.log; exit 1; }
+	python3 scripts/drc_report.py $(TOPMETAL_DIR)/pair.lyrdb --name topmetal2_space --expect TM2.bR \
+	  > $(TOPMETAL_DIR)/pair.txt; status=$$?; cat $(TOPMETAL_DIR)/pair.txt; \
+	  test $$status = 1 || { echo "topmetal2_space did not fail the close TopMetal2 pair (exit $$status)"; exit 1; }
+	grep -q "^topmetal2_space: FAIL .* (TM2.bR [0-9]*)$$" $(TOPMETAL_DIR)/pair.txt \
+	  || { echo "topmetal2_space failed the close TopMetal2 pair for another reason"; exit 1; }
+	@echo "topmetal2_space failed two 10 um TopMetal2 lines 3 um apart, as it must"
+
 # Rebuild the chip and sign it off
 # The full sign-off run's parasitics serve the views. The BIST workload is
 # the power and IR run's second variant, which runs beside the full run on
@@ -118,6 +200,8 @@ signoff: gds
 	$(MAKE) metal-patch-fault
 	$(MAKE) scan-sim xcheck-sim bist-sim
 	$(MAKE) scan-sim-fault xcheck-sim-fault bist-sim-fault
+	$(MAKE) antenna-strict-fault topmetal2-space-fault
+	$(MAKE) antenna-strict topmetal2-space
 	$(MAKE) clock-report-fault
 	$(MAKE) clock-report
 
