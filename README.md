@@ -206,9 +206,24 @@ project's own checks, each seen to fail once on a damaged input, are the
 scan shift simulation, the four-state reset simulation, the gate-level BIST
 simulation (from SPI and from the pad, and with a stuck SRAM bit), the
 current-density check on both workloads, the clock report against the
-tree's targets, the floorplan, pad list and utilization check, and the
-metal patch's refusal of bad patches; `make signoff` runs them after the
+tree's targets, the floorplan, pad list and utilization check, the
+metal patch's refusal of bad patches, the kit's stricter antenna deck and
+the TopMetal2 space beside wide lines; `make signoff` runs them after the
 sign-off command.
+
+Two faults of the GDS are not shown by sign-off, and these two checks
+cover them. Sign-off's antenna group passes nets into the SRAMs that
+the kit's stricter antenna deck ('signoff help closing') marks: the deck
+reads the GDS with the SRAMs' own layout and counts a driver only
+from the metal that joins it. `make antenna-strict` runs
+that deck, written at run time from the kit's antenna.drc, and fails on a
+cumulative ratio above 220 (the limit is 200, and up to 220 may stand).
+Sign-off's drc group runs the kit's recommended rule TM2.bR (5 um beside a
+TopMetal2 line wider than 5 um over a parallel run of more than 50 um),
+but the kit's deck never marks two wide lines side by side, and the core
+ring's TopMetal2 pair is two such lines. `make topmetal2-space` measures
+the rule without that gap (scripts/topmetal2_space.drc, record p47).
+A miss of either is listed under Open items.
 
 ## Building
 
@@ -234,6 +249,8 @@ Python 3.
 | `make current-density` | supply current density on both workloads, from sign-off's IR results |
 | `make clock-report` | insertion delay and skew per clock and sink kind at each corner, on sign-off's extraction; fails when the typical corner misses the plan's targets |
 | `make drc-every` | sign-off's drc group with every deck, the kit's extra rules included (several hours) |
+| `make antenna-strict` | the kit's stricter antenna deck on the final GDS, 30 to 60 minutes; fails on a ratio above 220 (`antenna-strict-fault`: a gate on a 1 mm Metal2 wire, which it must fail) |
+| `make topmetal2-space` | TopMetal2 space beside lines wider than 5 um (TM2.bR) on the final GDS (`topmetal2-space-fault`: two 10 um lines 3 um apart, which it must fail) |
 | `make metal-patch-fault` | runs the ECO's metal patch script on seven bad patches (tests/faults/metal_patches_bad.txt) against the routed database of ECO round 10h, and fails unless each is refused for its reason |
 | `make pads` | regenerates doc/pads.rst, the pad list, from the pad ring's table |
 | `make layer-rc-fit` | fits the layer capacitances of flow/layer_rc.tcl to the ECO's first slow extraction of the flow's routed layout; `BALLINA_LAYER_RC=fitted` makes the flow read that file (off by default) |
