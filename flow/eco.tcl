@@ -998,8 +998,39 @@ if {$antenna_rounds > 0 && $antenna_margin > 0} {
   }
   puts "eco: antenna repair at [expr {100.0 - $antenna_margin}] % of the cumulative limits of [expr {[llength $antenna_limits] / 2}] layers"
 }
+# Clear the congestion mark of the repair's guides
+# repair_antennas routes its nets again without the round's -allow_congestion,
+# and the detailed route then refuses the whole layout on one congested guide
+# (DRT-0352): run r19's round 10d stopped so after its repair's two diodes,
+# where the round's own route beside the SRAM pins' diodes had ended with no
+# violation. Each such guide is drawn again unmarked, as -allow_congestion
+# leaves the round's own guides.
+proc clear_congested_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set old_box [$guide getBox]
+      set box [odb::Rect]
+      $box init [$old_box xMin] [$old_box yMin] [$old_box xMax] [$old_box yMax]
+      set layer [$guide getLayer]
+      set via_layer [$guide getViaLayer]
+      set to_term [$guide isConnectedToTerm]
+      set jumper [$guide isJumper]
+      odb::dbGuide_destroy $guide
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+      incr cleared
+    }
+  }
+  puts "eco: $cleared congested guides of the antenna repair drawn again unmarked"
+}
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
+  clear_congested_guides
   route_changed $::env(BALLINA_ECO).drc.rpt
 }
 foreach {rule limit} $antenna_limits {
