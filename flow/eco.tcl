@@ -722,11 +722,29 @@ proc add_macro_diodes {} {
   }
 
   # Start each diode beside its pin
+  # A pin whose net already holds a diode within 30 um keeps it, so that a
+  # later round adds diodes only where its buffers parted a pin from one.
   set added {macro 0 gate 0}
+  set kept 0
+  set reach [expr {30 * $dbu}]
   set count 0
   set ::macro_diodes {}
   foreach {kind iterm} $targets {
     lassign [$iterm getAvgXY] found x y
+    set near 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lassign [$other getAvgXY] found ox oy
+        if {abs($ox - $x) + abs($oy - $y) <= $reach} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      incr kept
+      continue
+    }
     set width [$master getWidth]
     set height [$master getHeight]
     if {$kind eq "macro"} {
@@ -753,7 +771,7 @@ proc add_macro_diodes {} {
     lappend ::macro_diodes $diode $iterm
     dict incr added $kind
   }
-  puts "eco: [dict get $added macro] diodes beside macro inputs, [dict get $added gate] beside gates that macros drive"
+  puts "eco: [dict get $added macro] diodes beside macro inputs, [dict get $added gate] beside gates that macros drive, $kept pins with a diode within 30 um already"
 }
 if {[info exists ::env(BALLINA_MACRO_DIODES)]} {
   add_macro_diodes
