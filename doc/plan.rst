@@ -657,7 +657,7 @@ as sign-off scales its corners:
     first routed in round 9: in r14 one of them read 325.1 fF against 300
     at sign-off.
 
-Four more steps follow round 10, named as ``flow/Makefile.inc`` names
+Six more steps follow round 10, named as ``flow/Makefile.inc`` names
 them:
 
 - Round 10h, fast corner, functional mode: hold; then round 10's nets are
@@ -685,6 +685,16 @@ them:
   200, and a new route moves such faults to other nets. The round comes
   after the last hold repair, since a hold buffer in front of a pin would
   leave its diode on the other side.
+- Round 10m, slow corner, functional mode, on round 10d's routed
+  extraction: mends only, as round 10. Round 10d routes every net that it
+  gives a diode again, and in run r19, with no round after it, 47 SRAM
+  input pins then missed their slew limit at the slow corner (up to
+  1.225 ns against 0.595). Edits only.
+- Round 10n, fast corner, functional mode: hold; then a diode beside each
+  SRAM input and each gate that an SRAM drives whose net has none within
+  30 um, since round 10m's buffers and this round's delay cells stand in
+  front of some pins; then the nets of rounds 10m and 10n are routed and
+  antennas repaired at the kit's limits.
 - Round 11: reports of the slow corner on that result, in both modes.
 
 Every hold repair keeps a 0.1 ns margin: with 0.05 ns, run r05_eco2 found
@@ -694,7 +704,10 @@ lists the nets whose pins changed or moved. The routing round takes the
 earlier rounds' nets off their pins while the incremental global route
 starts, so that it gives each of them guides, removes their wires, routes
 them (incremental global route, then detailed route), repairs antennas and
-puts the fill cells back. Hold misses that the repair leaves get delay cells
+puts the fill cells back. The antenna repair routes its nets again without
+the round's allowance for congestion, so the guides that it marks
+congested are drawn again unmarked before the detailed route, which
+otherwise refuses the whole layout (DRT-0352, run r19's round 10d). Hold misses that the repair leaves get delay cells
 (``sg13g2_dlygate4sd3_1``) in front of their endpoint, up to four, where the
 endpoint's setup slack is at least 1.5 ns. The extraction is read again
 before them: ``repair_timing`` leaves placement estimates on nets that it
