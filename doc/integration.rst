@@ -265,6 +265,12 @@ worst hold at the fast corner is +0.094 ns, from pin ``adc_data[4]`` to the
 ADC receiver's input register. Every DRC deck of the kit, its extra rules
 included, finds nothing on the release GDS but the 906 Pad.fR markers
 inside the bond pads, which sign-off does not count (probe p44).
+Two faults of the release GDS are not shown by sign-off: one SRAM input
+gate of the candidate table reads 221 against the antenna limit of 200 in
+the kit's stricter antenna deck, and the core ring's TopMetal2 pairs break
+the kit's recommended 5 um space beside wide lines (TM2.bR) in five places.
+Both are listed on the front page (*Ballina-MPC*, Open items), and the flow
+after release 1.2 mends them.
 
 Release 1.0's GDS (commit 6fb1c4b) keeps 38 places where fill shapes on
 Metal2 to Metal4 are closer than the 0.42 um filler space of the kit's

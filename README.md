@@ -76,7 +76,10 @@ Figures of r18 (the targets table below gives them against the targets):
 - GDS SHA-256 6686abd1b2561b40e94f5f800628aa6d2478505cf08251486016956cedada9bc.
   The kit's stricter antenna deck on it (probe p45,
   runs/p45_antenna_strict.txt) marks two gates inside macros, u_cand[0]
-  at 219.5 and u_trace3 at 208.9 against 200, none over 220.
+  at 219.5 and u_trace3 at 208.9 against 200, none over 220. An outside
+  run of the same deck read the u_cand[0] gate at 221, and the GDS keeps
+  five TM2.bR places that sign-off does not mark; both are listed under
+  Open items.
 
 The hand-off views were written from r18 by `make views` in r18's clone;
 MANIFEST.txt lists 30 files with their size and SHA-256 and names commit
@@ -334,34 +337,24 @@ Run r18 unless named (release 1.2). signoff/pending holds only routing:top_layer
   u_trace1 is not read, since SPI reads one trace word per 2.85 us
   transfer, and each model macro is read once. The BIST workload, with
   every macro busy at every cycle, stays the second variant.
-- The kit's antenna deck in the stricter copy that 'signoff help closing'
-  gives (a driver joined only by a higher metal does not count) was run
-  outside make on r09's and r11's GDS (runs/r09_antenna_strict.txt,
-  runs/r11_antenna_strict.txt): the same three gates at cumulative ratios
-  of 200.2 to 205.2 against 200, two inside the candidate table u_cand[0]
-  and one at a command-sender clock gate, none over 220, the ratio that
-  the note says may stand. Sign-off's antenna check passes; the deck is
-  not part of make. The flow's -ratio_margin applies to partial ratios
-  only, and the kit's rules are cumulative, so the ECO's antenna repair
-  now lowers each cumulative limit by 10% while it checks and repairs
-  (9fc3099). The clock gate's net is among the 21 nets that this margin
-  lists on release 1.0's layout. The two gates inside u_cand[0] are not:
-  the flow's check reads the Metal2 ratio of the nets probed there at 0.6
-  to 1.4, from the macro pins' LEF gate area, and the candidate table's layout alone passes
-  the stricter deck (0 markers), so the deck's ratio comes from the route's
-  Metal2 at the pin over a gate inside the macro that the LEF does not
-  describe. No margin in the flow's check reaches them. On r13's GDS,
-  whose round 9 repaired at the margin, the stricter deck marks none of
-  release 1.0's three gates but two others, inside trace macros u_trace0
-  (201.6 from Metal2 up) and u_trace3 (213.6 from Metal4 up), none over
-  220 (record r13); r13's layout is not a release. r14's GDS, whose round
-  5 repaired at the margin, gives the same 20 markers on the same two gates
-  (51:29, run outside make; record r14): the margin does not reach them.
-  Trial r15u's GDS gives the same 20 markers (59:34,
-  runs/r15_clock_wire.txt). Release 1.2's GDS (probe p45,
-  runs/p45_antenna_strict.txt) gives 20 markers on two macro input gates,
-  u_cand[0] at 219.5 from Metal4 up and u_trace3 at 208.9 from Metal2 up,
-  none over 220.
+- Release 1.2's GDS (9c448f7, run r18) breaks two rules of the kit that
+  its sign-off does not show. Its layout is not mended; main's flow mends
+  both (Layout after release 1.2, above).
+  - antenna: u_core.u_cand[0].u_macro/A_BIST_ADDR[7] (net net21660): 221
+    on Metal4, against 200, in an outside run of the kit's stricter antenna
+    deck on that GDS, over the 220 that may stand. Probe p45 of the same
+    deck read that gate at 219.5 (runs/p45_antenna_strict.txt).
+  - ballina:drc:rule/TM2.bR: 5 of 'Min. space beside a line wider than
+    5.0 um, over a run of more than 50.0 um, is 5.0 um' at (1026.38,
+    362.28), (1389.36, 1101.12), (1389.36, 1131.12) and 2 more, in
+    ballina_chip: the core ring's TopMetal2 pairs and the notch's
+    TopMetal2 strap pairs, 3 um apart (record p47).
+- The stricter antenna deck marks gates inside the SRAMs that sign-off's
+  antenna group and the flow's check_antennas pass, since those read the
+  SRAMs from their LEF: on the flow's own routed layout of r19, 225.3 from
+  Metal4 up inside u_cand[0] and 208.9 inside u_trace3, and nothing once
+  round 10d has put its diodes beside the SRAM pins (probe p48). The ECO's
+  antenna repair margin (10%) does not reach these gates.
 - The ECO stage built long buffer chains on some layouts: r10's trial
   r10_rc2_eco 43 buffers in series, r13 33 in its fourth round, on
   estimated wires, which read -2.57 ns once routed (record r13). The cause
