@@ -283,6 +283,39 @@ proc mend_slew {cap_margin} {
     }
     utl::info FLW 973 "$near pins within $cap_margin% of their capacitance limits, violators included."
   }
+  if {[info exists ::env(BALLINA_SLEW_MARGIN)]} {
+    # SRAM inputs within the slew margin of their limit are buffered too:
+    # in run r19 u_trace2's A_DIN[4] read 0.566 ns against 0.595 in round
+    # 10m and 0.693 ns once round 10n had routed the nets beside it.
+    set slew_margin $::env(BALLINA_SLEW_MARGIN)
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_count 2000 -digits 4
+    set text [sta::redirect_string_end]
+    set near 0
+    set outside 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> name limit slew]} {
+        continue
+      }
+      if {$slew <= $limit * (1.0 - $slew_margin / 100.0)} {
+        set outside 1
+        continue
+      }
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+        lappend names $name
+        incr near
+      }
+    }
+    if {!$outside} {
+      utl::error FLW 977 "The slew report ended within $slew_margin% of every limit; the margin check cannot end."
+    }
+    utl::info FLW 976 "$near SRAM input pins within $slew_margin% of their slew limits, violators included."
+  }
   set nets {}
   set macro_pins {}
   set skipped 0
