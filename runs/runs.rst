@@ -66,6 +66,11 @@ r15u    e1395c7     ECO rounds 10-11  +0.380 ns      0.0 ns        +0.090 ns    
 r16t    48ea8a2     global route      not read       not read      not read       n/a       not run    1.873 mm2 at the tree
 r16u    c4a85be     ECO, sign-off     +0.447 ns      0.0 ns        +0.094 ns      0         1          1.896 mm2 (52.5%)
 r16     2a1016d     ECO, stopped      not read       not read      not read       0         not run    not read
+r18     9c448f7     full sign-off     +0.447 ns      0.0 ns        +0.094 ns      0         0          1.896 mm2 (52.5%)
+r19     773e7dd     ECO, stopped      not read       not read      not read       0         not run    not read
+r19a    690780e     ECO, sign-off     not read       not read      not read       0         not run    not read
+r19b    e60cf8a     ECO, sign-off     +0.42 ns       not read      not read       0         0          not read
+r19c    9ccd517     ECO, sign-off     +0.431 ns      0.0 ns        +0.093 ns      0         0          1.909 mm2 (52.8%)
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -463,3 +468,21 @@ Notes on the rows:
 - Probe p45 ran the kit's stricter antenna deck on the same GDS (39:05):
   20 markers on two macro input gates, at 219.5 and 208.9, none over 220
   (runs/p45_antenna_strict.txt).
+- Probe p47 ran the TopMetal2 space check on the grid stage's TopMetal2
+  alone, of release 1.2 and of c353b87: five markers at the reported
+  places on release 1.2's, none on c353b87's; the kit's own TM2.bR marks
+  no pair of wide lines (runs/p47_topmetal2_space.txt).
+- Probe p48 ran the kit's stricter antenna deck on r19's base 6_final
+  database without and with round 10d's diodes: 225.3 inside u_cand[0]
+  without, no marker with (runs/p48_antenna_diodes.txt).
+- r19 is ``make flow-finish`` in a fresh clone of c353b87, then
+  ``make signoff SIGNOFF_ARGS=--record THREADS=8`` at 773e7dd, stopped in
+  round 10d on DRT-0352 (make's exit status 2). r19a, r19b and r19c ran
+  the ECO's rounds from 10d or 10m onward and the sign-off targets by hand
+  on its saved databases: r19a failed sign-off's electrical group on 47
+  SRAM input slews (stopped before drc), r19b failed it on one
+  (u_trace2's A_DIN[4], 0.6928 ns against 0.5952), r19c ended SIGNOFF
+  OPEN on the routing 'tool:' row alone, with the stricter antenna deck
+  and the TopMetal2 space check clean (record r19). r19c's
+  figures in this table are sign-off's; r19b's setup is the ECO's slow
+  report.

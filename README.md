@@ -105,6 +105,40 @@ pair's seam of
 space (0d51907, runs/r13_fill_probe.txt), the ECO's clock-wire mend
 (dfeba67) and round 10h (e1395c7).
 
+## Layout after release 1.2
+
+Main's flow after release 1.2 changes the layout in two places and adds
+two checks of the GDS; the RTL is release 1.2's (RTL freeze, below):
+
+- The core ring's TopMetal2 pair and the notch's TopMetal2 straps keep
+  5 um apart, so no TopMetal2 line wider than 5 um runs beside another
+  within 5 um for more than 50 um (the kit's recommended rule TM2.bR).
+  TopMetal1 and every lower layer are as in release 1.2.
+- The ECO's round 10d, after the last hold repair, puts an
+  sg13g2_antennanp beside each SRAM input and beside each gate that an
+  SRAM drives, where no diode stands within 30 um of the pin, then routes
+  their nets and repairs antennas. Round 10m, at slow, mends what those
+  routes broke on their extraction and buffers each SRAM input within 15%
+  of its slew limit; round 10n, at fast, repairs hold, adds a diode where a
+  net has none within 30 um of its pin, and routes both rounds' nets
+  (*Ballina-MPC specification*, Timing ECO).
+- `make signoff` runs the kit's stricter antenna deck and the TopMetal2
+  space check on the final GDS (Sign-off, below).
+
+Trial r19c (record r19) is that layout, at commit 9ccd517, but not from a
+clean checkout: its rounds 10m and 10n and its sign-off targets ran by
+hand on the saved databases of trials r19 and r19b. **It is not signed
+off: the verdict is SIGNOFF OPEN**, 27 groups passed and none failed, with
+routing open on its 'tool:' row alone. Setup +0.431 ns at func and bist
+slow, +0.918 ns at shift and capture slow; hold +0.258 ns slow, +0.167 ns
+typical, +0.093 ns fast; electrical 37 of 37, DRC 0 counted, LVS 26 of
+26, 52.8% utilization over the L (54,990 placed cells), 88.31 mW and
+0.317% IR at the peak workload, clk 2.381 ns insertion and 0.599 ns skew
+at typical. The stricter antenna deck marks nothing on its GDS, and the
+TopMetal2 space check finds no marker. It is not a release: no clean
+checkout of 9ccd517 has run `make signoff` to its end, and `make
+drc-every`, the release run and `make views` have not run on it.
+
 ## Release 1.0
 
 Release 1.0 is commit 6fb1c4b. Its figures come from run r12, one
@@ -276,9 +310,9 @@ Run r18 unless named (release 1.2). signoff/pending holds only routing:top_layer
   and SIGNOFF PASS, and a release run fails on it, since a release admits
   no pending row. Tried again at signoff 1.6d on r14's layout (`signoff run
   signoff/ballina.toml --only routing`, 596 s, 2026-12-26), and in trial
-  r16u's full sign-off and in run r18 (signoff 1.6d, 2026-12-27): the same
-  56 nets, the bond pads' TopMetal2 ports, and 5 of 6 routing items
-  passed.
+  r16u's full sign-off and in run r18 (signoff 1.6d, 2026-12-27), and in
+  trials r19b and r19c (signoff 1.6d, 2026-12-28): the same 56 nets, the
+  bond pads' TopMetal2 ports, and 5 of 6 routing items passed.
 - The flow's own final database misses setup by 1.89 ns (TNS -6.65 ns) on
   the ECO's extraction in r08 to r12, and by 0.38 ns (TNS -2.62 ns) in
   trial r16u and run r18, whose flow's final databases are the same (the
@@ -448,6 +482,13 @@ Run r18 unless named (release 1.2). signoff/pending holds only routing:top_layer
   'tool:' row, since a release admits no open row: 28 groups passed,
   record 37 of 37 within tolerance of r12's figures (runs/r12_release.txt).
   Release 1.2's release run was not made (Release 1.2, above).
+- The bench runs on Verilator, which has two states: a flop whose reset
+  is taken out starts at 0 there, so such a fault shows only where the
+  flop was 1 before a reset. The resets run latches a trip before a reset
+  for the host bridge's core_ready, whose reset clears the trip latch (a
+  bridge with that reset removed fails it). The four-state reset
+  simulation of the netlist (`make xcheck-sim`) was not run on that
+  fault.
 - The BIST gate-level simulation runs on Verilator, which takes no SDF; no
   slow- or fast-corner run with the final SDF was made.
 - Five of thirty drawn mutants survive. None can be seen by a test within
