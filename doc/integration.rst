@@ -269,8 +269,10 @@ Two faults of the release GDS are not shown by sign-off: one SRAM input
 gate of the candidate table reads 221 against the antenna limit of 200 in
 the kit's stricter antenna deck, and the core ring's TopMetal2 pairs break
 the kit's recommended 5 um space beside wide lines (TM2.bR) in five places.
-Both are listed on the front page (*Ballina-MPC*, Open items), and the flow
-after release 1.2 mends them.
+Both are listed on the front page (*Ballina-MPC*, Open items). The flow
+after release 1.2 mends them: run r20, a full sign-off from a clean
+checkout of that flow, has no marker of either, and ends SIGNOFF OPEN on
+the same 'tool:' row (*Ballina-MPC*, Layout after release 1.2).
 
 Release 1.0's GDS (commit 6fb1c4b) keeps 38 places where fill shapes on
 Metal2 to Metal4 are closer than the 0.42 um filler space of the kit's

@@ -71,6 +71,7 @@ r19     773e7dd     ECO, stopped      not read       not read      not read     
 r19a    690780e     ECO, sign-off     not read       not read      not read       0         not run    not read
 r19b    e60cf8a     ECO, sign-off     +0.42 ns       not read      not read       0         0          not read
 r19c    9ccd517     ECO, sign-off     +0.431 ns      0.0 ns        +0.093 ns      0         0          1.909 mm2 (52.8%)
+r20     9ccd517     full sign-off     +0.431 ns      0.0 ns        +0.093 ns      0         0          1.909 mm2 (52.8%)
 ======  ==========  ================  =============  ============  =============  ========  =========  ===================
 
 Notes on the rows:
@@ -486,3 +487,9 @@ Notes on the rows:
   and the TopMetal2 space check clean (record r19). r19c's
   figures in this table are sign-off's; r19b's setup is the ECO's slow
   report.
+- r20 is ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in a fresh clone
+  of 9ccd517 with an empty build folder and an empty HOME, 15:04:24 to
+  18:56:00 UTC (3:51:36), make's exit status 0: SIGNOFF OPEN, 27 groups
+  passed, routing open on its 'tool:' row alone; the stricter antenna deck
+  and the TopMetal2 space check 0 markers. Its databases and GDS have the
+  SHA-256 of r19c's (record r20).

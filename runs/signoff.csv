@@ -21,16 +21,16 @@ ballina,bench_peak_trace2_writes,2
 ballina,bench_peak_trace3_reads,0
 ballina,bench_peak_trace3_writes,2
 ballina,bench_update_cycles,816
-ballina,cell_area_um2,946324
+ballina,cell_area_um2,958943
 ballina,core_area_um2,4.06655e+06
 ballina,die_area_um2,7.72284e+06
 ballina,excepted_endpoints,20400
 ballina,exceptions,34
-ballina,hold_slack_ns,0.094292
+ballina,hold_slack_ns,0.093335
 ballina,max_delays_ns,8.333
 ballina,period_ns,8.333
-ballina,power_mw,88.2578
-ballina,setup_slack_ns,0.44659
+ballina,power_mw,88.3083
+ballina,setup_slack_ns,0.431495
 ballina,synth_cells,50164
 ballina,timed_endpoints,87754
-ballina,wire_length_um,3.398e+06
+ballina,wire_length_um,3.41283e+06

@@ -9,7 +9,7 @@ for each module to the modulator. It is built in IHP SG13G2 at 120 MHz with a
 76-pad ring, an L-shaped core and seven SRAM macros, from SystemVerilog
 through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed chip, run r18 (written by make image STYLE=routed)](runs/routed.png)
+![Routed chip, run r20 (written by make image STYLE=routed)](runs/routed.png)
 
 The specification (Ballina-MPC specification), the ports, registers and
 protocols (Ballina-MPC interface) and the review table (Ballina-MPC design
@@ -83,8 +83,9 @@ Figures of r18 (the targets table below gives them against the targets):
 
 The hand-off views were written from r18 by `make views` in r18's clone;
 MANIFEST.txt lists 30 files with their size and SHA-256 and names commit
-9c448f7 as modified, since `--record` had rewritten runs/signoff.csv,
-the file that main now holds. None is committed.
+9c448f7 as modified, since `--record` had rewritten runs/signoff.csv.
+None is committed. Main's runs/signoff.csv is run r20's (Layout after
+release 1.2, below).
 
 The commits after 9c448f7 change documents, records, the bench and the
 model's cases, and the reason text of signoff/pending's one row (record
@@ -114,7 +115,7 @@ two checks of the GDS; the RTL is release 1.2's (RTL freeze, below):
   5 um apart, so no TopMetal2 line wider than 5 um runs beside another
   within 5 um for more than 50 um (the kit's recommended rule TM2.bR).
   TopMetal1 and every lower layer are as in release 1.2.
-- The ECO's round 10d, after the last hold repair, puts an
+- The ECO's round 10d, after round 10p, puts an
   sg13g2_antennanp beside each SRAM input and beside each gate that an
   SRAM drives, where no diode stands within 30 um of the pin, then routes
   their nets and repairs antennas. Round 10m, at slow, mends what those
@@ -125,19 +126,23 @@ two checks of the GDS; the RTL is release 1.2's (RTL freeze, below):
 - `make signoff` runs the kit's stricter antenna deck and the TopMetal2
   space check on the final GDS (Sign-off, below).
 
-Trial r19c (record r19) is that layout, at commit 9ccd517, but not from a
-clean checkout: its rounds 10m and 10n and its sign-off targets ran by
-hand on the saved databases of trials r19 and r19b. **It is not signed
-off: the verdict is SIGNOFF OPEN**, 27 groups passed and none failed, with
+Run r20 (record r20) is that layout: `make signoff SIGNOFF_ARGS=--record
+THREADS=8` in a fresh clone of commit 9ccd517 with an empty build folder
+and an empty HOME, 3:51:36, make's exit status 0. **It is not signed off:
+the verdict is SIGNOFF OPEN**, 27 groups passed and none failed, with
 routing open on its 'tool:' row alone. Setup +0.431 ns at func and bist
 slow, +0.918 ns at shift and capture slow; hold +0.258 ns slow, +0.167 ns
 typical, +0.093 ns fast; electrical 37 of 37, DRC 0 counted, LVS 26 of
 26, 52.8% utilization over the L (54,990 placed cells), 88.31 mW and
-0.317% IR at the peak workload, clk 2.381 ns insertion and 0.599 ns skew
-at typical. The stricter antenna deck marks nothing on its GDS, and the
-TopMetal2 space check finds no marker. It is not a release: no clean
-checkout of 9ccd517 has run `make signoff` to its end, and `make
-drc-every`, the release run and `make views` have not run on it.
+0.317% IR at the peak workload, current density 35.3% of the limit at
+worst, clk 2.381 ns insertion and 0.599 ns skew at typical. The stricter
+antenna deck marks nothing on its GDS (release 1.2's: 221 at
+u_cand[0]'s A_BIST_ADDR[7]), and the TopMetal2 space check finds no
+marker (release 1.2's: 5). Its layout is trial r19c's byte for byte
+(record r19, where the diode rounds were brought up). runs/signoff.csv
+and the routed picture above are r20's. It is not a release: `make
+drc-every`, the release run and `make views` have not run on it. The
+commits after 9ccd517 change documents and records only.
 
 ## Release 1.0
 
@@ -157,8 +162,9 @@ since (Release 1.2, above).
 
 This table is release 1.2's, at commit 9c448f7. The figures are from run
 r18 (record r18) unless named: sign-off judged the ECO variant with every
-check but the kit's extra DRC rules, and wrote runs/signoff.csv from its
-figures. Release 1.0's figures (run r12) are in record r12 and, against
+check but the kit's extra DRC rules, and wrote release 1.2's
+runs/signoff.csv from its figures (main's is run r20's, Layout after
+release 1.2, above). Release 1.0's figures (run r12) are in record r12 and, against
 r18's, in record r18.
 
 Run r18 ended SIGNOFF OPEN: 27 groups passed and none failed (the record
@@ -373,7 +379,8 @@ Run r18 unless named (release 1.2). signoff/pending holds only routing:top_layer
   every macro busy at every cycle, stays the second variant.
 - Release 1.2's GDS (9c448f7, run r18) breaks two rules of the kit that
   its sign-off does not show. Its layout is not mended; main's flow mends
-  both (Layout after release 1.2, above).
+  both, and run r20's GDS has no marker of either (Layout after release
+  1.2, above).
   - antenna: u_core.u_cand[0].u_macro/A_BIST_ADDR[7] (net net21660): 221
     on Metal4, against 200, in an outside run of the kit's stricter antenna
     deck on that GDS, over the 220 that may stand. Probe p45 of the same
